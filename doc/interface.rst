@@ -1,0 +1,155 @@
+rxe interface
+=============
+
+rxe has three streaming ports in the core clock domain, one register port in its
+own clock domain, and the scan pins. Every input is registered inside the block,
+and every ``ready`` and ``valid`` output comes from a flop.
+
+Ports
+-----
+
+============== ====== ======= ======== =================================================
+port           dir    width   clock    meaning
+============== ====== ======= ======== =================================================
+``clk``        in     1                core clock, 800 MHz
+``rst_n``      in     1       async    core reset, active low
+``pl_valid``   in     1       clk      payload row offered
+``pl_ready``   out    1       clk      payload row taken
+``pl_window``  in     5       clk      window; bit 4 selects the pipe
+``pl_row``     in     4       clk      row within the window
+``pl_data``    in     256     clk      32 bytes, byte ``i`` in bits ``8i+7:8i``
+``jd_valid``   in     1       clk      job descriptor offered
+``jd_ready``   out    1       clk      job descriptor taken
+``jd_data``    in     64      clk      descriptor, fields in the specification
+``mr_valid``   out    1       clk      match report offered
+``mr_ready``   in     1       clk      match report taken
+``mr_data``    out    64      clk      report, fields in the specification
+``reg_clk``    in     1                register port clock, 100 MHz
+``reg_rst_n``  in     1       async    register port reset, active low
+``reg_req``    in     1       reg_clk  request
+``reg_ack``    out    1       reg_clk  acknowledge
+``reg_write``  in     1       reg_clk  1 write, 0 read
+``reg_addr``   in     16      reg_clk  byte address
+``reg_wdata``  in     32      reg_clk  write data
+``reg_rdata``  out    32      reg_clk  read data, valid while ``reg_ack`` is 1
+``scan_en``    in     1       clk      scan shift enable
+``test_mode``  in     1       static   test mode
+``scan_in``    in     8       clk      scan chain inputs
+``scan_out``   out    8       clk      scan chain outputs
+============== ====== ======= ======== =================================================
+
+Streams
+-------
+
+A transfer happens at a rising edge of ``clk`` at which ``valid`` and ``ready``
+are both 1. The block never makes ``mr_valid`` depend on ``mr_ready``, and once it
+raises ``mr_valid`` it holds it and ``mr_data`` until the transfer. It samples
+``pl_`` and ``jd_`` data only at a transfer, so a sender may change its offer while
+``ready`` is 0.
+
+Rows. A row is written into window ``pl_window`` at row ``pl_row`` once every job
+on that window accepted before the row has retired. Rows accepted after a job are
+never seen by it.
+
+Jobs. A job starts on a free thread of its pipe once every row of its window
+accepted before it, or in the same cycle, has been written. Descriptors start in
+the order accepted.
+
+Reports. Each accepted job gives exactly one report. When both pipes retire in the
+same cycle the queue takes one and the other thread waits; the queue alternates
+between the pipes, and the order of their reports is free.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``. The host sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them
+until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
+The host then drops ``reg_req``, and the block drops ``reg_ack`` at a later edge.
+The next request may start once ``reg_ack`` is 0. Addresses are byte addresses of
+32-bit registers, and bits 1:0 are ignored.
+
+Requests to the ID and status registers are answered in the ``reg_clk`` domain.
+Every other address is core-side: the request crosses into the core, which copies
+the address, direction and data into its own flops when it takes the request and
+works only from that copy.
+
+Registers
+~~~~~~~~~
+
+================= ====== ======= ===================================================
+address           access side    contents
+================= ====== ======= ===================================================
+0x0000            R      reg     ID, 0x52584531
+0x0004            R      reg     bit 0: core in reset; bits 12:8: ``THREADS``
+0x0008            RW     core    scratch, reset 0
+0x000C            W      core    bit 0 = 1 clears every counter; reads 0
+0x0100 + 0x40p    R      core    counters of pipe ``p``, table below
+0x0180 to 0x0188  R      core    engine counters, table below
+0x1000 + 8n       W      core    low half (bits 31:0) of a bytecode word, staged
+0x1004 + 8n       W      core    high half; writes word ``n`` of pipe 0
+0x2004 + 8n       W      core    high half; writes word ``n`` of pipe 1
+0x3004 + 8n       W      core    high half; writes word ``n`` of both pipes
+================= ====== ======= ===================================================
+
+A write of a high half writes ``{reg_wdata, staged low half}`` to word ``n``
+(0 to 511). One staging register serves every word and both pipes, and the low
+half's own ``n`` is not used. Writes to 0x2000 + 8n and 0x3000 + 8n also stage the
+low half. Bytecode reads return 0. Any other address reads 0 and ignores writes.
+
+============ ======================================================================
+offset       counter (32 bits, wraps)
+============ ======================================================================
+pipe + 0x00  instructions issued
+pipe + 0x04  jobs started
+pipe + 0x08  jobs retired
+pipe + 0x0C  matches reported
+pipe + 0x10  fails that took a choice point from the stack
+pipe + 0x14  write bubbles
+0x0180       rows accepted
+0x0184       jobs accepted
+0x0188       reports sent
+============ ======================================================================
+
+Requests that meet
+------------------
+
+================================== =================================================
+case                               outcome
+================================== =================================================
+a row and a job on one window in   the row counts first: the job waits for it, and it
+one cycle                          does not wait for the job
+a row for a window whose earlier   the row waits until those jobs retire
+jobs still run
+a bytecode write and a fetch of    the order is free: the fetch reads the whole old
+the same word                      word or the whole new one. Programs are written
+                                   while no job runs them
+a payload write and a compare on   cannot happen: the write waits for the jobs
+the same window
+a counter read while it counts     the value of some cycle between the request's
+                                   arrival in the core and its acknowledge
+both pipes retire in one cycle     one report a cycle, alternating; order free
+a register access during a core    ID and status are answered; any other request
+reset                              gets no ``reg_ack`` until the core has left reset,
+                                   and is then carried out
+a register access during a         no ``reg_ack`` while ``reg_rst_n`` is low and for
+register port reset                the synchronizer's edges after; a request that the
+                                   core had already taken completes there
+================================== =================================================
+
+Resets
+------
+
+Each reset pin passes through a two-stage synchronizer of its own clock. The port
+flops (``pl_ready``, ``jd_ready``, ``mr_valid``, ``reg_ack``) go low at the third
+rising edge of their clock after the pin falls, at the latest, and the logic behind
+them enters reset one edge later. Transfers at the edges before that are accepted
+and then dropped with the rest of the core's work. After the pin rises, the logic
+leaves reset at the third edge at the latest and the port flops one edge later.
+
+A core reset alone drops every queued row, queued job, running thread and waiting
+report, without reports, and clears the counters and the scratch register. Program
+words are kept. A register port reset alone clears the register port's handshake
+and leaves the core running.
+
+In ``test_mode`` both synchronizers are bypassed, so the resets follow their pins.

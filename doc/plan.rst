@@ -1,0 +1,437 @@
+rxe specification
+=================
+
+rxe is a backtracking regular-expression engine for deep packet inspection. Eight
+copies sit on a 400G SmartNIC, where a prefilter flags candidate flows and each
+engine confirms them against compiled rules. The block is one flat ASAP7 macro
+clocked at 800 MHz from the packet buffer's read clock, with ten single-port SRAMs.
+
+A job names a payload window and a program. The payload loader writes 256-bit rows
+into the pipe that owns the window, the job dispatcher starts the job on a free
+thread of that pipe, and the thread runs the program until it matches, exhausts
+its choice points or hits a limit. Every job ends with exactly one 64-bit match
+report.
+
+The instruction set follows "Regular Expression Matching Processor Architecture
+Supporting Character Class Matching" (Yun, Journal of KIISE, 2015), Sections 3.1
+to 3.3. We widen it to a 64-bit word and replace its call and return scheme by
+backtracking over a stack of choice points.
+
+Units
+-----
+
+============================ ======= ==================================================
+module                       count   contents
+============================ ======= ==================================================
+``rxe``                      1       port registers, reset synchronizers, unit wiring
+``rxe_pipe``                 2       scheduler, context file, fetch, align, compare,
+                                     next state, stack control
+``rxe_payload_buffer``       2       two 256x128 macros, one read and one write port
+``rxe_bytecode_store``       2       two 256x64 macros, 512 words
+``rxe_backtrack_stack``      2       one 256x64 macro
+``rxe_payload_loader``       1       ``pl_`` port, row queue, window row and job counts
+``rxe_job_dispatch``         1       ``jd_`` port, descriptor queue, free-thread search
+``rxe_report_queue``         1       merge of both pipes, 8-entry FIFO, ``mr_`` port
+``rxe_reg_port``             1       ``reg_clk`` side of the register port
+``rxe_reg_core``             1       core side of the register port, bytecode writes
+``rxe_counters``             1       32-bit event counters
+============================ ======= ==================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``rxe_sram_256x64``,
+``rxe_sram_256x128``, ``rxe_clock_gate``, ``rxe_sync`` and ``rxe_reset_sync``.
+The top parameter ``THREADS`` sets the thread contexts per pipe (planned 16,
+accepted 12 to 24).
+
+Instruction word
+----------------
+
+An instruction is 64 bits. Operand character ``c0`` sits in the lowest byte, so the
+operand lines up with the payload, whose byte 0 is bit 7:0 of a row.
+
+======== ========== ===================================================================
+bits     field      meaning
+======== ========== ===================================================================
+63:60    ``op``     opcode, table below
+59       ``C``      class flag (reference Table 1)
+58       ``N``      negate flag (reference Table 1)
+57:55    ``len``    operand characters, 0 to 4 (5 to 7 act as 4)
+54       ``P``      E_REP only: push the loop exit before branching back
+53       ``K0``     on success, capture 0 takes the offset before the instruction
+52       ``K1``     on success, capture 1 takes the offset after the instruction
+51:42    ``tgt``    signed relative branch target, in words from this instruction
+51:38    ``pid``    MATCH only: pattern ID, 14 bits (overlaps ``tgt``)
+37:32    ``-``      reserved, written 0 and ignored
+31:0     ``chars``  ``c0`` in 7:0, ``c1`` in 15:8, ``c2`` in 23:16, ``c3`` in 31:24
+======== ========== ===================================================================
+
+==== ========= =====================================================================
+op   mnemonic  use
+==== ========= =====================================================================
+0    CMP       compare
+1    STAR      short ``x*``
+2    STARX     head of a long ``(...)*``; ``tgt`` is the loop exit
+3    PLUSX     head of a long ``(...)+``
+4    OPT       short ``x?``
+5    OPTX      head of a long ``(...)?``; ``tgt`` is the block's end
+6    ORS       start of an OR block (no compare)
+7    OR        short alternative; ``tgt`` is the block's exit
+8    ORX       head of a long alternative; ``tgt`` is the next alternative
+9    E_REP     tail of a loop body; ``tgt`` is the loop head
+10   E_OR      tail of an alternative; ``tgt`` is the block's exit
+11   MATCH     compare, then report a match with ``pid``
+12   CMPR      compare against a range
+13   ORR       short alternative against a range; ``tgt`` is the block's exit
+14   --        reserved, acts as a compare that never matches
+15   --        reserved, acts as a compare that never matches
+==== ========= =====================================================================
+
+Compare
+~~~~~~~
+
+Every instruction but ORS compares its operand with the payload at the thread's
+offset ``o``, within the job's length ``L``, and yields *hit* or *miss* and a
+consumed byte count.
+
+============================ ================================================= ==========
+form                         hit when                                          consumed
+============================ ================================================= ==========
+string (C=0, N=0)            bytes ``o`` to ``o+len-1`` equal ``c0`` to         ``len``
+                             ``c(len-1)`` and ``o+len <= L``
+class (C=1)                  ``o < L`` and byte ``o`` is in the set, or with    1
+                             N=1 is not in it
+look-ahead class (C=0, N=1)  as class with N=1                                 0
+============================ ================================================= ==========
+
+The set of a class is ``c0`` to ``c(len-1)``. For CMPR and ORR the set is the
+range ``c0`` to ``c1`` inclusive, plus ``c2`` when ``len`` is 3 or more, and
+CMPR or ORR with C=0 and N=0 acts as a class with N=0. A string of length 0
+always hits and consumes nothing. ORS does not compare and always hits.
+
+Next state
+~~~~~~~~~~
+
+``e`` is the offset before the instruction and ``e'`` is ``e`` plus the consumed
+count. A *push* stores the choice point (pc, offset, capture 0, capture 1) on the
+thread's stack, with the captures as they stand after this instruction. *Fail*
+is defined under Backtracking.
+
+========= ======================================== ====================================
+op        hit                                      miss
+========= ======================================== ====================================
+CMP       pc+1, offset ``e'``                      fail
+CMPR      pc+1, offset ``e'``                      fail
+STAR      push (pc+1, ``e``); pc stays, ``e'``     pc+1, offset ``e``
+OPT       push (pc+1, ``e``); pc+1, ``e'``         pc+1, offset ``e``
+STARX     push (pc+tgt, ``e``); pc+1, ``e'``       pc+tgt, offset ``e``
+OPTX      push (pc+tgt, ``e``); pc+1, ``e'``       pc+tgt, offset ``e``
+PLUSX     pc+1, ``e'``                             fail
+ORS       pc+1, offset ``e``                       (never misses)
+OR, ORR   push (pc+1, ``e``); pc+tgt, ``e'``       pc+1, offset ``e``
+ORX       push (pc+tgt, ``e``); pc+1, ``e'``       pc+tgt, offset ``e``
+E_REP     if P, push (pc+1, ``e'``); pc+tgt,       fail
+          ``e'``
+E_OR      pc+tgt, ``e'``                           fail
+MATCH     retire with status match, end ``e'``     fail
+========= ======================================== ====================================
+
+Two rules keep repetition finite. STAR whose operand consumes nothing acts as
+OPT, and a STAR hit that would push while the thread's stack is full retires the
+job with status overflow, as does any other push into a full stack. On a hit,
+``K0`` sets capture 0 to ``e`` and ``K1`` sets capture 1 to ``e'``. A branch
+target is taken modulo 512.
+
+A long ``(...)*`` is STARX, the body, then E_REP with P=0 branching back to the
+STARX. A long ``(...)+`` is PLUSX, the body, then E_REP with P=1 branching back to
+the PLUSX. STARX pushes the exit at every entry, so its E_REP must not. An OR
+block is ORS followed by alternatives. Each alternative is one OR or ORR, or an
+ORX, its body and an E_OR; the last is a plain body ending in E_OR. A hit
+alternative pushes the start of the next one, so that a later failure tries it.
+
+Departures from the reference, with their reasons:
+
+* The word is 64 bits, so each instruction carries its own 10-bit target. OR,
+  ORR and E_OR carry the block's exit, and ORS saves nothing, so nested OR blocks
+  need no saved register.
+* ``len`` counts 0 to 4 characters in place of the reference's size minus one, so
+  MATCH, STAR loops and ORS can have an empty operand.
+* E_REP carries its loop head as a target and a P flag, in place of the
+  reference's loop address register.
+* Backtracking pushes choice points where the reference moves on, so that a
+  later failure tries the other branches, as a backtracking matcher must.
+* MATCH takes up to four characters, and its pattern ID sits in the target field.
+* Captures are new: two bits mark the instructions that record them.
+
+Jobs
+----
+
+Descriptor
+~~~~~~~~~~
+
+=========== ======== ==============================================================
+``jd_data`` field    meaning
+=========== ======== ==============================================================
+63:56       job ID   returned in the report
+55:51       window   bit 4 selects the pipe, bits 3:0 the window within it
+50:42       pc       first instruction
+41:33       start    first offset (0 to 511)
+32:23       length   ``L``, bytes 0 to ``L-1`` of the window belong to the job
+                     (1 to 512; 0 means no bytes; 513 to 1023 act as 512)
+22:7        budget   issues allowed (0 retires the job as aborted at its first issue)
+6:0         --       reserved, ignored
+=========== ======== ==============================================================
+
+Multi-lane start
+~~~~~~~~~~~~~~~~
+
+A thread starts in multi-lane mode at the descriptor's start offset ``o``. The
+first instruction is compared in four lanes, at ``o``, ``o+1``, ``o+2`` and
+``o+3``, each by the rules above. The lowest lane ``k`` that hits wins: the
+restart offset becomes ``o+k+1``, multi-lane mode ends, and the instruction takes
+its hit action at offset ``o+k``. When no lane hits, the offset becomes ``o+4``
+and the instruction issues again. A multi-lane issue with ``o >= L`` is a failed
+compare.
+
+The opcodes STAR, OPT, STARX, OPTX, ORS, OR, ORR and ORX have a way forward on a
+miss, and a program may match an empty string there. For these the multi-lane
+issue uses lane 0 alone whenever ``o < L``: the restart offset becomes ``o+1``,
+multi-lane mode ends, and the instruction takes its hit or miss action at ``o``.
+So ``a?b`` on ``bccc`` matches from 0 to 1, and ``a|b`` on ``ba`` matches at 0.
+
+Backtracking
+~~~~~~~~~~~~
+
+A *fail* takes the newest choice point off the thread's stack and continues from
+its pc, offset and captures in single-lane mode. With an empty stack, a thread in
+single-lane mode takes its restart point: pc returns to the descriptor's pc, the
+offset to the restart offset, both captures to 1023 (unset), and multi-lane mode
+starts again. A thread already in multi-lane mode has no restart point, so the job
+retires with status no match. A scan that reaches the end of the job's bytes
+without a lane hitting therefore retires as no match, after about ``L/4`` issues.
+
+Each thread has ``D`` stack entries, where ``D`` is 256/``THREADS`` rounded down
+to a power of two (16 for 12 to 16 threads, 8 for 17 to 24). A push into a full
+stack retires the job with status overflow.
+
+Each issue counts against the budget. An issue that finds the budget used up
+retires the job with status aborted, without executing the instruction. The
+budget and the stack depth bound the time that a job holds its window and thread.
+
+Report
+~~~~~~
+
+=========== ========= =============================================================
+``mr_data`` field     meaning
+=========== ========= =============================================================
+63:56       job ID    from the descriptor
+55:54       status    0 match, 1 no match, 2 overflow, 3 aborted
+53:40       pattern   MATCH's ``pid``
+39:31       start     restart offset minus one: where the winning lane started
+30:21       end       offset after the MATCH, exclusive
+20:11       capture 0 1023 when unset
+10:1        capture 1 1023 when unset
+0           --        0
+=========== ========= =============================================================
+
+For a status other than match, bits 53:1 are zero. Reports of different jobs come
+in any order.
+
+Example. Program ``CMP "ab"`` (len 2), ``MATCH "c"`` with ``pid`` 7, on payload
+``xxabcx`` with start 0 and length 6. Lanes at 0 to 3 compare ``ab``; lane 2 hits,
+so the restart offset is 3 and the offset 4. MATCH hits ``c`` at 4 and the report
+gives status match, pattern 7, start 2, end 5, captures 1023.
+
+Execution pipe
+--------------
+
+Each pipe holds ``THREADS`` contexts in flops. A context holds the state (free,
+running, reporting), the pc, offset, restart offset,
+multi-lane bit, two captures, stack depth, job ID, window, length, first pc and
+remaining budget. A round-robin scheduler issues one running thread per cycle, and
+a thread has at most one instruction in flight, so the pipe needs no bypass.
+
+===== ====== ==========================================================================
+stage cycle  work
+===== ====== ==========================================================================
+IS    t      round-robin pick, context read
+AD    t+1    bytecode and payload addresses to the macros
+RD    t+2    macro outputs, seven bytes aligned out of 32, decode
+CM    t+3    comparators: four lanes of string, class and range compares
+NX    t+4    next pc, offset and captures; stack push or pop address and data
+SP    t+5    popped choice point returns from the stack macro
+WB    t+6    context written, thread ready
+===== ====== ==========================================================================
+
+The thread can issue again at t+7, with or without a pop, so seven ready threads
+keep a pipe at one instruction per cycle and a thread reissues within 7 cycles
+when no other thread contends.
+
+The payload buffer is read as 32 contiguous bytes starting at the 16-byte boundary
+at or below the offset. The low bank holds bytes 0 to 15 of each row and the high
+bank bytes 16 to 31. When the offset lies in the upper half of a row, the low bank
+reads the next row. Bytes ``o`` to ``o+6`` then always lie inside the 32 bytes read,
+so no compare needs a second access.
+
+Writes. A payload row or a bytecode word is written in the AD cycle that follows an
+IS cycle in which the pipe issued nothing. A pending write makes the scheduler skip
+one issue, so a write waits at most one cycle for its slot. One bubble serves a
+pending row and a pending bytecode word together, since they use different macros.
+
+Retirement. A retiring thread holds its report until the report queue takes it,
+and is not issued meanwhile. Its context is then free for the next job.
+
+Memories
+--------
+
+=================== ====================================== ===========================================================
+logical (per pipe)  macros                                 organization
+=================== ====================================== ===========================================================
+payload, 256 x 256  ``u_bank_lo``, ``u_bank_hi``:          window ``w``, row ``r`` at address ``16w+r``; bytes 0 to 15
+                    fakeram_256x128                        in the low bank, 16 to 31 in the high bank
+bytecode, 512 x 64  ``u_bank0``, ``u_bank1``:              word ``n`` in bank ``n[8]`` at address ``n[7:0]``
+                    fakeram_256x64
+stack, 256 x 64     ``u_bank``: fakeram_256x64             thread ``t`` owns entries ``tD`` to ``tD+D-1``
+=================== ====================================== ===========================================================
+
+Every macro has one cycle of read latency. A stack entry holds pc in bits 8:0,
+offset in 18:9, capture 0 in 28:19 and capture 1 in 38:29. The full instance names
+are ``u_pipeN.u_payload.u_bank_lo.u_ram``, ``u_pipeN.u_payload.u_bank_hi.u_ram``,
+``u_pipeN.u_bytecode.u_bank0.u_ram``, ``u_pipeN.u_bytecode.u_bank1.u_ram`` and
+``u_pipeN.u_stack.u_bank.u_ram`` for N of 0 and 1: four fakeram_256x128 and six
+fakeram_256x64, and no other macro. The withdrawn 256x256 macro is deleted from the
+build's copy of the platform, so no step can instance it.
+
+Rows and jobs on one window
+---------------------------
+
+Payload rows arrive on ``pl_`` with a window (``pl_window``, bit 4 selects the pipe)
+and a row number (``pl_row``). The loader keeps two counts for each of the 32
+windows: jobs accepted and jobs retired. Each queued row records the window's
+accepted count when it is accepted, and is written only once the retired count
+has reached it. Each queued job records how many rows of its window had been
+accepted, and starts only once that many have been written. A row and a job
+accepted in the same cycle count the row first: the job waits for that row, and
+the row does not wait for that job.
+
+A job therefore sees exactly the rows accepted ahead of it (and with it), and never
+a later packet's rows. Rows and jobs are each kept in order of acceptance, and each
+waits only for items accepted before it, so they never wait for each other in a
+cycle. The budget and the stack depth bound each job, so every row is written in
+the end.
+
+Clocks, resets and modes
+------------------------
+
+==================== ========= ======= =====================================================
+clock                period    domain  contents
+==================== ========= ======= =====================================================
+``clk``              1.25 ns   core    everything but the register port's outer side
+``reg_clk``          10 ns     reg     ``rxe_reg_port``: handshake, status, holding regs
+==================== ========= ======= =====================================================
+
+The two clocks are asynchronous. The crossings are the request and acknowledge
+synchronizers of the register port, the address, write data and read data held
+stable by that handshake, the core's reset state synchronized into ``reg_clk``, and
+each reset pin into its own domain.
+
+Resets. ``rst_n`` and ``reg_rst_n`` each pass through a two-stage synchronizer in
+their own domain, so a reset takes effect two to three edges after its pin changes,
+in both directions. Every other flop has a synchronous reset or none, so every flop
+but the synchronizers can be a scan flop. In each domain the synchronized reset
+first clears the port flops (``pl_ready``, ``jd_ready``, ``mr_valid``, ``reg_ack``),
+and one cycle later the logic behind them. On release the logic leaves reset first
+and the port flops one cycle later. So no port offers or accepts a transfer while
+the logic behind it is in reset, and no output changes asynchronously.
+
+A core reset alone drops every row, job and report in the core, without reports,
+and clears the counters; program words survive. The register port meanwhile keeps
+``reg_ack`` low for core-side addresses and forwards nothing, while the ID and
+status registers, which live in the ``reg_clk`` domain, stay readable. A register
+port reset alone leaves the core running. A request that the core has already
+taken completes there with the address and data it took, and the register port
+forwards nothing new until the core has finished it.
+
+The synchronized reset is ORed into the enable of every clock gate, so gated
+registers see it.
+
+Modes. ``func`` is normal operation. In ``shift`` ``scan_en`` and ``test_mode`` are
+1 and both clocks run at 10 ns. In ``test_mode`` the synchronized resets follow
+their pins directly, and the SRAM chip enables are held off while ``scan_en`` is 1.
+Eight chains are stitched by location after placement: chain 7 holds the
+``reg_clk`` domain and chains 0 to 6 the core, so no chain changes clock, and no
+chain ends on a synchronizer's first stage. The clock gates are ICG cells with
+their test enable on ``scan_en``: one per thread context and one per counter bank.
+
+Floorplan
+---------
+
+The outline's long edges face north, to the packet buffer, and south, to the
+rule-action block. Payload and descriptor pins sit on the north edge over the
+center, match report pins on the south edge over the center, and the register and
+scan pins on the west edge. Signals route on M1 to M7 and power on M8 and M9.
+
+The core height is set by the tallest macro (the 256x128 is 16.72 x 84 um), its
+halo and a strip of rows along the north edge, so it lands near 92 um. The width
+then follows from the cell area at 52% utilization, and the ratio must lie between
+3.5 and 4.5 to 1. With the measured cell area of the first synthesis, the core is
+recorded in the run records and the README.
+
+From west to east: the register port and reset strip (at least 16 um), pipe 0's
+bytecode column, pipe 0's logic, pipe 0's stack macro, pipe 0's payload banks around
+the aligner channel, the shared loader, dispatcher and report queue in the middle,
+and pipe 1 mirrored, with its bytecode column flush with the east core edge. The
+macros stand upright (R0 or MY, MX or R180) so that their M4 pins and supply
+stripes keep their direction, sit flush with the south core edge, and face their
+pins towards the logic that uses them. Channels between macros are closed by
+blockages or at least 14 um wide, since shorter rows get no taps.
+
+The grid is M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the
+block's supply pins on M9. Each macro gets M5 straps over its M4 supply stripes.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C the period is 1250 ps, less 35 ps of uncertainty and 5%
+of OCV. A macro read is 218 ps, or 240 ps with the 10% derate for its typical-only
+view, which leaves the RD stage about 900 ps for wire and the aligner. The macros
+need 50 ps of hold on every input, so their clock pins are driven ahead of the flop
+tree, by at least 75 ps at FF. The AD stage and the path from NX to the stack
+address pay for that lead.
+
+================ ============= ============== ==========
+interface        input delay   output delay   mode
+================ ============= ============== ==========
+``pl_``          0.50 ns       0.50 ns        func
+``jd_``          0.55 ns       0.55 ns        func
+``mr_``          0.60 ns       0.60 ns        func
+``reg_``         4.0 ns        4.0 ns         func
+all ports        4.0 ns        4.0 ns         shift
+``scan_``,       40% of the    40% of the     func
+``test_mode``    clock         clock
+================ ============= ============== ==========
+
+Each budget applies to its interface's ready signal in the other direction. Inputs
+are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. Synthesis maps to LVT.
+SLVT is used only where repair needs it, within 25% of the instances.
+
+Size and throughput
+-------------------
+
+At ``THREADS`` of 16 we expect about 9,000 synthesized cells a pipe and 6,000
+shared ones, well short of 50,000. The first synthesis sets the count, and
+``THREADS`` is then chosen within 12 to 24 from the instance count and the measured
+cell area, which the outline at 52% also needs. Nothing is added to reach a count.
+
+A freshly loaded 512-byte window costs 16 write bubbles in its pipe. With ``N``
+issues per job the engine reaches at most ``2N/(N+16)`` instructions a cycle, so
+1.7 needs ``N`` of at least 91 on average, before any loss to threads that are not
+ready. A scan that finds no match issues at least 128 times over 512 bytes.
+
+The sustained workload models the prefilter's output. Every job gets a freshly
+loaded window, at least three jobs in four find no match after scanning the whole
+window with backtracking, and the rest match at random places. Reports drain at
+full rate and the input ports are never idle. Its run prints ``FIGURE issue_rate``
+(instructions per cycle of the engine after warm-up) and ``FIGURE
+issues_per_job``. The latency run loads all its windows first, runs fewer than
+seven threads with no dispatch and no write during the measurement, and prints
+``FIGURE reissue_cycles``, the longest interval between two issues of one thread,
+pops included. No other run prints that figure.

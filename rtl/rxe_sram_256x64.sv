@@ -1,0 +1,25 @@
+// 256 x 64 single-port SRAM wrapper
+module rxe_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // Chip enable is held off during scan shift so that shifting never writes the array.
+  logic ce_gated;
+  assign ce_gated = ce & ~scan_en;
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce_gated),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

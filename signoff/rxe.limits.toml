@@ -1,0 +1,89 @@
+# rxe: the specification's limits for the flat block.
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 50,000 instances.
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram_256x128 = 2.5
+
+# Clocks: core 800 MHz, register port 100 MHz, scan shift 100 MHz.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.3, 0.3]
+
+# Port budgets by interface. Each applies to the interface's ready signal too.
+[[timing.port]]
+name = ["pl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["jd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["mr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Sustained issue rate of the engine, and the uncontended reissue bound.
+[[goal]]
+figure = "bench_issue_rate"
+min = 1.7
+
+[[goal]]
+figure = "bench_reissue_cycles"
+max = 7
+
+# Macro area of four 256x128 and six 256x64 macros. The count itself is the project's own check.
+[[goal]]
+figure = "macro_area_um2"
+min = 9831.0
+max = 9832.0
