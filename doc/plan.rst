@@ -103,9 +103,10 @@ look-ahead class (C=0, N=1)  as class with N=1                                 0
 ============================ ================================================= ==========
 
 The set of a class is ``c0`` to ``c(len-1)``. For CMPR and ORR the set is the
-range ``c0`` to ``c1`` inclusive, plus ``c2`` when ``len`` is 3 or more, and
-CMPR or ORR with C=0 and N=0 acts as a class with N=0. A string of length 0
-always hits and consumes nothing. ORS does not compare and always hits.
+range ``c0`` to ``c1`` inclusive, whatever ``len`` is, plus ``c2`` when ``len`` is 3
+or more, and CMPR or ORR with C=0 and N=0 acts as a class with N=0. A class with
+``len`` 0 has an empty set. A string of length 0 always hits and consumes nothing.
+ORS does not compare and always hits.
 
 Next state
 ~~~~~~~~~~
@@ -189,7 +190,7 @@ first instruction is compared in four lanes, at ``o``, ``o+1``, ``o+2`` and
 restart offset becomes ``o+k+1``, multi-lane mode ends, and the instruction takes
 its hit action at offset ``o+k``. When no lane hits, the offset becomes ``o+4``
 and the instruction issues again. A multi-lane issue with ``o >= L`` is a failed
-compare.
+compare for every opcode, ORS and empty strings included.
 
 The opcodes STAR, OPT, STARX, OPTX, ORS, OR, ORR and ORX have a way forward on a
 miss, and a program may match an empty string there. For these the multi-lane
@@ -213,7 +214,8 @@ to a power of two (16 for 12 to 16 threads, 8 for 17 to 24). A push into a full
 stack retires the job with status overflow.
 
 Each issue counts against the budget. An issue that finds the budget used up
-retires the job with status aborted, without executing the instruction. The
+retires the job with status aborted, without executing the instruction. That issue
+still counts as an instruction issued. The
 budget and the stack depth bound the time that a job holds its window and thread.
 
 Report
@@ -275,6 +277,13 @@ Writes. A payload row or a bytecode word is written in the AD cycle that follows
 IS cycle in which the pipe issued nothing. A pending write makes the scheduler skip
 one issue, so a write waits at most one cycle for its slot. One bubble serves a
 pending row and a pending bytecode word together, since they use different macros.
+The scheduler never skips two cycles in a row, so back-to-back writes go in at one
+every two cycles and threads keep at least half the slots. Every skipped slot
+counts as a write bubble, whether or not a thread was ready.
+
+A job is loaded into the lowest-numbered free thread, which can issue in the
+cycle after the load. A retiring thread offers its report three cycles after WB at
+the earliest, and waiting reports of one pipe are offered in round-robin order.
 
 Retirement. A retiring thread holds its report until the report queue takes it,
 and is not issued meanwhile. Its context is then free for the next job.
