@@ -1,0 +1,159 @@
+// Job dispatcher. A descriptor is captured at its jd_ transfer and tagged in the
+// next cycle with the number of rows of its window that are accepted but not
+// yet written, then queued for the pipe that window bit 4 selects. The tag
+// counts down on every row written to that window, and the queue head starts
+// on a free thread of its pipe once its tag is zero. Each pipe has its own
+// queue, so jobs waiting for one pipe's threads do not hold back the other's.
+module rxe_job_dispatch (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              rst_port,
+
+  // descriptor port
+  input  logic              jd_valid,
+  output logic              jd_ready,
+  input  logic [63:0]       jd_data,
+
+  // job tagging in the loader
+  output logic              job_tag_valid,
+  output logic [4:0]        job_tag_window,
+  input  logic [2:0]        job_tag_rows,
+
+  // rows written, one cycle after the transfer
+  input  logic [1:0]        written_valid,
+  input  logic [1:0][3:0]   written_window,
+
+  // job starts into the pipes
+  output logic [1:0]        job_valid,
+  output logic [1:0][63:0]  job_desc,
+  input  logic [1:0]        job_ready,
+
+  // counter event
+  output logic              job_accepted
+);
+
+  // Each pipe queue holds three jobs, so that the job in the acceptance
+  // register and the next job of the port always find a slot while the
+  // head starts.
+  localparam int DEPTH = 3;
+  localparam int ROW_BITS = 3;
+
+  // acceptance register
+  logic        accept_valid;
+  logic [63:0] accept_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_valid <= 1'b0;
+    end else begin
+      accept_valid <= jd_valid & jd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_data <= jd_data;
+  end
+
+  assign job_tag_valid = accept_valid;
+  assign job_tag_window = accept_data[55:51];
+  assign job_accepted = accept_valid;
+
+  // pipe queues
+  logic [63:0]         slot_data  [2][DEPTH];
+  logic [ROW_BITS-1:0] slot_wait  [2][DEPTH];
+  logic                slot_clear [2][DEPTH];
+  logic [1:0]          head       [2];
+  logic [1:0]          tail       [2];
+  logic [1:0]          count      [2];
+
+  logic [1:0]          push;
+  logic [1:0]          pop;
+  logic [1:0]          count_next [2];
+  logic [1:0]          taking;
+  logic [1:0]          room;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      push[p] = accept_valid & (accept_data[55] == 1'(p));
+      pop[p] = job_valid[p] & job_ready[p];
+      count_next[p] = count[p] + 2'(push[p]) - 2'(pop[p]);
+    end
+  end
+
+  // pipe outputs
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      job_valid[p] = (count[p] != 2'd0) & slot_clear[p][0];
+      job_desc[p] = slot_data[p][0];
+      for (int i = 1; i < DEPTH; i++) begin
+        if (head[p] == 2'(i)) begin
+          job_valid[p] = (count[p] != 2'd0) & slot_clear[p][i];
+          job_desc[p] = slot_data[p][i];
+        end
+      end
+    end
+  end
+
+  // queue pointers
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst) begin
+        head[p] <= 2'd0;
+        tail[p] <= 2'd0;
+        count[p] <= 2'd0;
+      end else begin
+        count[p] <= count_next[p];
+        if (push[p]) begin
+          tail[p] <= (tail[p] == 2'(DEPTH - 1)) ? 2'd0 : tail[p] + 2'd1;
+        end
+        if (pop[p]) begin
+          head[p] <= (head[p] == 2'(DEPTH - 1)) ? 2'd0 : head[p] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // queue slots
+  logic slot_written [2][DEPTH];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_written[p][i] = written_valid[p] & (written_window[p] == slot_data[p][i][54:51]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push[p] && (tail[p] == 2'(i))) begin
+          slot_data[p][i] <= accept_data;
+          slot_wait[p][i] <= job_tag_rows;
+          slot_clear[p][i] <= (job_tag_rows == '0);
+        end else begin
+          slot_wait[p][i] <= slot_wait[p][i] - ROW_BITS'(slot_written[p][i]);
+          slot_clear[p][i] <= (slot_wait[p][i] == '0) | ((slot_wait[p][i] == ROW_BITS'(1)) & slot_written[p][i]);
+        end
+      end
+    end
+  end
+
+  // Ready leaves room in every queue for the job in the acceptance register
+  // and for one more job of either pipe.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      taking[p] = jd_valid & jd_ready & (jd_data[55] == 1'(p));
+      room[p] = taking[p] ? (count_next[p] <= 2'd1) : (count_next[p] <= 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      jd_ready <= 1'b0;
+    end else begin
+      jd_ready <= &room;
+    end
+  end
+
+endmodule
