@@ -1,0 +1,39 @@
+# Command lines of the synthesis, layout, equivalence and simulation tools
+
+# Libraries
+# Synthesis reads its own list in tools/synth.tcl. The reference and the equivalence check read every
+# flavour, since repair after placement may swap cells to RVT or SLVT.
+TOOL_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TOOL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(TOOL_LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
+               $(TOOL_LIB_DIR)/fakeram_256x128.lib $(TOOL_LIB_DIR)/fakeram_256x64.lib
+
+# Synthesis
+SYNTH_VERSION = gatesyn --version
+SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_OUT=$(BUILD)/synth \
+             SYNTH_SDC=$(SDC_FUNC) SYNTH_RTL="$(RTL)" gatesyn tools/synth.tcl
+
+# Reference of the RTL for equivalence, without the scan outputs that only chains drive
+REFERENCE = gatesyn ref --top rxe $(addprefix --lib ,$(TOOL_LIBERTY)) --remove-port scan_out \
+            --findings $(BUILD)/reference/rxe.findings -o $(BUILD)/reference/rxe.v $(RTL)
+
+# Layout
+# Usage: $(ROUTER) -log LOG SCRIPT, with the stage's settings in the environment.
+ROUTER_VERSION = laypnr -version
+ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+
+# Layout checks
+# Usage: $(call layout_check,DATABASE,SDC,RECORD). Under --no-guess a name in the constraints that
+# matches nothing stops the run, and the record's end makes the exit code.
+layout_check = IN_DB=$(1) SDC=$(2) laypnr --no-guess --run-record $(3) -exit -no_splash -threads $(THREADS) \
+               tools/layout/check.tcl
+
+# Equivalence
+# Usage: $(PROVE) FOLDER REFERENCE NETLIST STAGES
+EQUIVALENCE_VERSION = eqcheck --version
+EQUIVALENCE_WALL = 1800
+PROVE = tclsh tools/eqcheck/prove.tcl
+PROVE_ARGS = $(EQUIVALENCE_WALL) $(THREADS) $(TOOL_LIBERTY)
+
+# Simulation
+# Usage: $(SIMULATE) FILES --top BENCH +PLUSARGS
+SIMULATE = poppy sim
