@@ -1,0 +1,21 @@
+# rxe constraints for layout, covering both modes, in ps and fF
+
+# Clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+source constraints/rxe_common.sdc
+
+# Mode pins
+# scan_en and test_mode stay free, so that layout repairs the shift paths and the test bypass of
+# the reset synchronizers along with the functional ones. test_mode is static, set before the clocks
+# start, so no path starts at it; the sign-off modes hold it by case analysis.
+source constraints/rxe_ports.sdc
+set_false_path -from [get_ports test_mode]
+
+# Reset pins
+# In test mode the pins drive the resets directly, so layout times them as ordinary inputs with
+# their hold checks. The functional mode's bound on each pin is then met with room to spare.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+
+source constraints/rxe_crossings.sdc
