@@ -1,0 +1,129 @@
+# Layout settings of rxe by stage
+
+# Platform
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tech_lef asap7_tech_1x_201209.lef
+set cell_lefs {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set withdrawn_macro fakeram7_256x256
+set supply_nets {VDD VSS}
+
+# Memory map by role, with the path below each pipe and the master
+set memory_map {
+  payload_lo {u_payload u_bank_lo u_ram} fakeram_256x128
+  payload_hi {u_payload u_bank_hi u_ram} fakeram_256x128
+  bytecode0  {u_bytecode u_bank0 u_ram}  fakeram_256x64
+  bytecode1  {u_bytecode u_bank1 u_ram}  fakeram_256x64
+  stack      {u_stack u_bank u_ram}      fakeram_256x64
+}
+
+# Threshold flavours
+# Synthesis maps to LVT, and the other two flavours are loaded for repair.
+set threshold_flavours {LVT RVT SLVT}
+set threshold_suffix(LVT) _L
+set threshold_suffix(RVT) _R
+set threshold_suffix(SLVT) _SL
+set slvt_cap_pct 25.0
+
+# Libraries by corner
+set liberty_files {
+  asap7sc7p5t_AO_@vt_@corner_nldm_211120.lib.gz
+  asap7sc7p5t_INVBUF_@vt_@corner_nldm_220122.lib.gz
+  asap7sc7p5t_OA_@vt_@corner_nldm_211120.lib.gz
+  asap7sc7p5t_SIMPLE_@vt_@corner_nldm_211120.lib.gz
+  asap7sc7p5t_SEQ_@vt_@corner_nldm_220123.lib
+}
+set corner_name(ss) SS
+set corner_name(ff) FF
+
+# Routing layers
+set signal_layers M2-M7
+set top_signal_layer M7
+set top_supply_layer M9
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Cells kept from repair
+# The weak xp and x1p sizes crowd pins. DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
+
+# Floorplan
+set floorplan(utilization) 0.52
+set floorplan(ratio_min) 3.5
+set floorplan(ratio_max) 4.5
+set floorplan(height_min) 88.0
+set floorplan(height_max) 93.0
+# 2.16 um puts the core origin on both the row pitch and the M4 track pitch, so macro pins land on tracks.
+set floorplan(margin) 2.16
+set floorplan(halo) 2.0
+set floorplan(north_strip) 5.6
+set floorplan(west_strip) 17.28
+set floorplan(back_gap) 1.08
+# The gap between stacked macros is a whole number of M4 pitches, so the upper macro's pins stay on tracks.
+set floorplan(stack_gap) 0.576
+set floorplan(min_channel) 14.0
+set floorplan(channel_share) 0.35
+set floorplan(tap_distance) 25
+set floorplan(pin_band) 2.0
+set floorplan(pin_pitch) 0.096
+set floorplan(utilization_tolerance) 0.02
+
+# Unit placement by instance name, west to east
+set floorplan(west_units) {u_reg_port u_reg_core u_reg_reset}
+set floorplan(pipe_units) {u_pipe0 u_pipe1}
+
+# Pin sides
+set pins(north) {clk rst_n pl_* jd_*}
+set pins(south) {mr_*}
+set pins(west) {reg_* scan_* test_mode}
+
+# Power grid
+set pdn(rail_width) 0.018
+set pdn(rail_pitch) 0.54
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 5.4
+set pdn(m5_offset) 0.3
+set pdn(m6_width) 0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch) 5.4
+set pdn(m6_offset) 0.513
+set pdn(m8_width) 1.6
+set pdn(m8_spacing) 3.8
+set pdn(m8_pitch) 10.8
+set pdn(m8_offset) 2.749
+set pdn(m9_width) 1.6
+set pdn(m9_spacing) 9.2
+set pdn(m9_pitch) 21.6
+set pdn(m9_offset) 5.0
+set pdn(macro_m5_pitch) 2.7
+set pdn(macro_m5_offset) 1.0
+set pdn(via_stack_cut_pitch) 0.078
+set pdn(m8_m9_cut_pitch) 0.114
+set pdn(m8_resistance) 8.4e-3
+set pdn(m9_resistance) 8.9e-3
+
+# Scan
+set scan(chains) 8
+set scan(core_clock) clk
+set scan(reg_clock) reg_clk
+set scan(enable_port) scan_en
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(out_buffer) BUFx2_ASAP7_75t_L
+set scan(enable_port_loads) 32
+# Synchronizer flops stay plain, so that no chain passes through or ends on one.
+set scan(keep_patterns) {u_core_reset.* u_reg_reset.* *sync*}
+set scan(async_ports) {rst_n reg_rst_n}
+
+# Placement
+# Repairs keep to LVT, as synthesis does, and timing repair may take SLVT for logic, never for flops.
+# RVT stays loaded for a later recovery of leakage.
+set place(design_repair_dont_use) {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set place(timing_repair_dont_use) {*_ASAP7_75t_R DFF*_SL SDF*_SL}
+set place(density) 0.62
+set place(setup_margin) 0
+set place(max_utilization) 80
+set place(congestion_estimate) 1
