@@ -1,0 +1,69 @@
+# rxe: sign-off configuration of the flat block
+include = "signoff/rxe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rxe/synth/rxe.v"
+def = "build/rxe/final/rxe.def"
+gds = "build/rxe/final/rxe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is sampled by a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the pins drive the resets as timed ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level*"]
+reason = "request level of the register port handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.done_level*"]
+reason = "done level back to the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.asserted_d1*"]
+reason = "core reset state into the status register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_addr*", "u_reg_port.request_write*", "u_reg_port.request_wdata*"]
+reason = "held from launch until the done level falls, and copied by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data*"]
+reason = "held while the done level is high, and loaded on the synchronized done level"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
