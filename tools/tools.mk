@@ -37,3 +37,11 @@ PROVE_ARGS = $(EQUIVALENCE_WALL) $(THREADS) $(TOOL_LIBERTY)
 # Simulation
 # Usage: $(SIMULATE) FILES --top BENCH +PLUSARGS
 SIMULATE = poppy sim
+
+# Scan shift and four-state checks
+# Usage: $(SCAN_SIM) NETLIST CHAIN_FILE FOLDER and $(XCHECK) RTL_FOLDER_OR_NETLIST FOLDER. The scripts
+# prepare the models and the bench, run the simulator that SIMULATOR names, and judge its log.
+SCAN_SIM = SIMULATOR="poppy sim --top scan_shift_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
+           tclsh scripts/scan_shift_sim.tcl
+XCHECK = SIMULATOR="poppy sim --top xcheck_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
+         tclsh scripts/xcheck.tcl
