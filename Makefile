@@ -121,6 +121,17 @@ BENCH_FILES := tb/rxe_program.sv tb/rxe_model.sv $(sort $(wildcard tests/cases/*
 sim:
 	$(SIMULATE) $(BENCH_FILES) --top rxe_tb +test=$(TEST) +seed=$(SEED)
 
+# Own checks: scan shift through every chain, and no unknown control output after reset
+.PHONY: scan-place xcheck-rtl xcheck-place
+scan-place: $(BUILD)/place/rxe.odb
+	$(SCAN_SIM) $(BUILD)/place/rxe.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan-place
+
+xcheck-rtl:
+	$(XCHECK) rtl $(BUILD)/xcheck-rtl
+
+xcheck-place: $(BUILD)/place/rxe.odb
+	$(XCHECK) $(BUILD)/place/rxe.v $(BUILD)/xcheck-place
+
 # Checks through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
