@@ -39,7 +39,7 @@ module                       count   contents
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``rxe_sram_256x64``,
 ``rxe_sram_256x128``, ``rxe_clock_gate``, ``rxe_sync`` and ``rxe_reset_sync``.
-The top parameter ``THREADS`` sets the thread contexts per pipe (planned 16,
+The top parameter ``THREADS`` sets the thread contexts per pipe (planned 16, chosen 24,
 accepted 12 to 24).
 
 Instruction word
@@ -425,10 +425,12 @@ SLVT is used only where repair needs it, within 25% of the instances.
 Size and throughput
 -------------------
 
-At ``THREADS`` of 16 we expect about 9,000 synthesized cells a pipe and 6,000
-shared ones, well short of 50,000. The first synthesis sets the count, and
-``THREADS`` is then chosen within 12 to 24 from the instance count and the measured
-cell area, which the outline at 52% also needs. Nothing is added to reach a count.
+``THREADS`` is chosen within 12 to 24 so that the first synthesis comes nearest
+50,000 instances, and the measured cell area must also give an outline of 3.5 to
+4.5 to 1 at 52%. The first synthesis gave 35,612 cells at 16 threads and 42,903 at
+24, where the core is 367.2 x 92.3 um with a ratio of 3.98. ``THREADS`` is
+therefore 24, and each thread's stack holds 8 choice points. Nothing is added to
+reach a count.
 
 A freshly loaded 512-byte window costs 16 write bubbles in its pipe. With ``N``
 issues per job the engine reaches at most ``2N/(N+16)`` instructions a cycle, so

@@ -1,6 +1,6 @@
 // Top of rxe with the reset synchronizers and the wiring of the units
 module rxe #(
-  parameter int THREADS = 16
+  parameter int THREADS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

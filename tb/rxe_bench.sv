@@ -64,6 +64,18 @@ package rxe_bench_pkg;
       return data;
     endfunction
 
+    // Bytes of the alphabet, a quarter of them with bit 7 set
+    function logic [255:0] high_row(string alphabet);
+      logic [255:0] data;
+      data = row(alphabet);
+      for (int i = 0; i < 32; i++) begin
+        if (pick(4) == 0) begin
+          data[8*i + 7] = 1'b1;
+        end
+      end
+      return data;
+    endfunction
+
     function logic [255:0] noise();
       logic [255:0] data;
       for (int i = 0; i < 8; i++) begin
@@ -101,9 +113,15 @@ package rxe_bench_pkg;
         if (chance(20)) flags |= F_K1;
         len = chance(10) ? 5 + pick(3) : pick(5);
         operand = chars("abcd");
+        if (chance(15)) begin
+          operand[8*pick(4) + 7] = 1'b1;
+        end
         if (op == OP_CMPR || op == OP_ORR) begin
           operand[7:0] = 8'h61 + 8'(pick(3));
           operand[15:8] = operand[7:0] + 8'(pick(3));
+          if (chance(20)) begin
+            operand[15:8] = 8'hFF;
+          end
         end
         words.push_back(instr(op, flags, len, pick(size) - i, operand));
       end
@@ -114,7 +132,9 @@ package rxe_bench_pkg;
       return words;
     endfunction
 
-    // Workload payload: q, a run of [a-d] and a terminator; a z terminator makes a match
+    // Workload payload: q, a run of [a-d] and a terminator; a z terminator makes a match.
+    // Runs stay at six bytes or fewer, so that q[a-d]*z holds at most six choice points,
+    // within the smallest stack depth of 8.
     function string workload_text(bit matching);
       string filler;
       string runner;
@@ -128,7 +148,7 @@ package rxe_bench_pkg;
         text[i] = filler[pick(filler.len())];
       end
       for (int position = pick(48); position < 496; position += 24 + pick(72)) begin
-        run = pick(11);
+        run = pick(7);
         text[position] = "q";
         for (int i = 1; i <= run; i++) begin
           text[position + i] = runner[pick(4)];

@@ -136,6 +136,7 @@ module rxe_tb;
   bit  streams_hold;
   int  mr_stall_left;
   bit  long_stalls;
+  bit  mr_blocked;
 
   // Monitor results read by the drivers
   bit        pl_taken;
@@ -181,9 +182,14 @@ module rxe_tb;
       end
     end
 
-    // R7, C2: port flops low from the third edge after the pin falls until the core has left reset
-    core_forbid = (rst_n === 1'b0 && core_low_edges >= 4) ||
-                  (rst_n === 1'b1 && core_high_edges <= 3 && core_low_at_rise >= 4);
+    // R7, C2: port flops low from the third edge after the pin falls until the core has left
+    // reset. In test mode the reset follows the pin, so they are low from the first edge.
+    if (test_mode === 1'b1) begin
+      core_forbid = (rst_n === 1'b0 && core_low_edges >= 2);
+    end else begin
+      core_forbid = (rst_n === 1'b0 && core_low_edges >= 4) ||
+                    (rst_n === 1'b1 && core_high_edges <= 3 && core_low_at_rise >= 4);
+    end
     if (core_forbid && (pl_ready !== 1'b0 || jd_ready !== 1'b0 || mr_valid !== 1'b0)) begin
       fail($sformatf("R7/C2: port flop not low in a core reset: pl_ready %b jd_ready %b mr_valid %b at edge %0d",
                      pl_ready, jd_ready, mr_valid,
@@ -233,8 +239,8 @@ module rxe_tb;
       end
     end
 
-    // The logic behind the ports enters reset one edge after them.
-    if (rst_n === 1'b0 && core_low_edges == 4) begin
+    // The logic behind the ports enters reset one edge after them, or with them in test mode.
+    if (rst_n === 1'b0 && core_low_edges == ((test_mode === 1'b1) ? 1 : 4)) begin
       sb.drop_core_state();
     end
   end
@@ -254,8 +260,12 @@ module rxe_tb;
         reg_high_edges++;
       end
     end
-    reg_forbid = (reg_rst_n === 1'b0 && reg_low_edges >= 4) ||
-                 (reg_rst_n === 1'b1 && reg_high_edges <= 3 && reg_low_at_rise >= 4);
+    if (test_mode === 1'b1) begin
+      reg_forbid = (reg_rst_n === 1'b0 && reg_low_edges >= 2);
+    end else begin
+      reg_forbid = (reg_rst_n === 1'b0 && reg_low_edges >= 4) ||
+                   (reg_rst_n === 1'b1 && reg_high_edges <= 3 && reg_low_at_rise >= 4);
+    end
     if (reg_forbid && reg_ack !== 1'b0) begin
       fail($sformatf("R7/C2: reg_ack %b in a register port reset", reg_ack));
     end
@@ -328,7 +338,9 @@ module rxe_tb;
     end
 
     // Reports
-    if (mr_stall_left > 0) begin
+    if (mr_blocked) begin
+      mr_ready = 0;
+    end else if (mr_stall_left > 0) begin
       mr_stall_left--;
       mr_ready = 0;
     end else if (long_stalls && chance(1)) begin
@@ -641,7 +653,7 @@ module rxe_tb;
     case_run_t runs [$];
     int window;
     book = new();
-    book.build();
+    book.build(model.depth);
     foreach (book.cases[i]) begin
       if (book.cases[i].group == group) begin
         case_run_t entry;
@@ -663,6 +675,7 @@ module rxe_tb;
     wait_idle({group, " cases"});
     foreach (runs[i]) begin
       logic [63:0] model_report;
+      logic [63:0] design_report;
       if (!sb.done.exists(runs[i].tag)) begin
         fail($sformatf("case %s gave no report", runs[i].item.name));
         continue;
@@ -672,6 +685,12 @@ module rxe_tb;
       if (model_report !== runs[i].item.expected) begin
         fail($sformatf("model disagrees with case %s: model %s, case %s", runs[i].item.name,
                        report_text(model_report), report_text(runs[i].item.expected)));
+      end
+      design_report = sb.done[runs[i].tag].report;
+      design_report[63:56] = 8'd0;
+      if (design_report !== runs[i].item.expected) begin
+        fail($sformatf("case %s: design reports %s, case expects %s", runs[i].item.name,
+                       report_text(design_report), report_text(runs[i].item.expected)));
       end
       $display("case %-52s %s", runs[i].item.name, report_text(sb.done[runs[i].tag].report));
     end
@@ -777,15 +796,19 @@ module rxe_tb;
     end
     wait_idle("R2 setup");
 
-    // Sixteen long scans fill the threads of pipe 0, so the next job waits in the queue.
-    for (int i = 0; i < 16; i++) begin
-      void'(sb.push_job((i == 5) ? 0 : i, 300, 0, 512, 2000));
+    // One long scan per thread fills pipe 0, so the next job waits in the queue.
+    for (int i = 0; i < threads; i++) begin
+      void'(sb.push_job((i % 16 == 5) ? 0 : i % 16, 300, 0, 512, 2000));
     end
     tag_old = sb.push_job(5, 310, 0, 512, 2000);
     while (sb.job_queue.size() > 0 || jd_valid === 1'b1) begin
       @(negedge clk);
     end
     queued_at = sb.pending.size();
+    if (queued_at <= threads) begin
+      fail($sformatf("R2: only %0d jobs in the core, so the job did not wait for a thread",
+                     queued_at));
+    end
     if (sb.done.exists(tag_old)) begin
       fail("R2: the queued job ended before the new rows came");
     end
@@ -872,7 +895,134 @@ module rxe_tb;
     end
     wait_idle("alignment sweep");
 
+    byte_sweep();
+    report_hold();
+    thread_lengths();
     check_counters("limits");
+  endtask
+
+  // Length-bounded jobs on every thread of both pipes. A Z just beyond the length must
+  // not match and a Z as its last byte must. Long scans hold the low threads in the
+  // second phase, so the jobs land on the high ones.
+  task automatic thread_lengths();
+    int lengths [4];
+    lengths = '{341, 170, 341, 170};
+    load_program(346, '{match("Z", 81)});
+    load_program(347, '{ins(OP_CMP, "#")});
+    for (int round = 0; round < 6; round++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        int starts [32];
+        int ends [32];
+        int fill;
+        for (int w = 0; w < 32; w++) begin
+          string text;
+          bit beyond;
+          ends[w] = (round < 4) ? lengths[round] : 8 + pick(505);
+          beyond = ((w + round / 2) % 2 == 0) && ends[w] < 512;
+          starts[w] = pick(ends[w] / 2);
+          text = dots(512);
+          text[beyond ? ends[w] : ends[w] - 1] = "Z";
+          sb.push_window_text(w, text);
+        end
+        wait_idle("thread lengths setup");
+        fill = (phase == 0 || threads < 16) ? 0 : threads - 16;
+        for (int i = 0; i < fill; i++) begin
+          void'(sb.push_job(i % 16, 347, 0, 512, 1000));
+          void'(sb.push_job(16 + i % 16, 347, 0, 512, 1000));
+        end
+        for (int w = 0; w < 32; w++) begin
+          void'(sb.push_job(w, 346, starts[w], ends[w], 1000));
+        end
+        wait_idle("thread lengths");
+      end
+    end
+  endtask
+
+  // Every start offset and lane, with operands of all ones, all zeros and mixed bits
+  // among random bytes of the full range
+  task automatic byte_sweep();
+    logic [31:0] operands [3];
+    int tags [$];
+    int matched;
+    operands = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h3CC3_5AA5};
+    for (int k = 0; k < 3; k++) begin
+      load_program(336 + 2 * k, '{instr(OP_CMP, 0, 4, 0, operands[k]), match("", 64 + k)});
+    end
+    for (int s = 0; s < 509; s++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int window;
+        int place;
+        int kind;
+        logic [255:0] rows [2];
+        if (s + lane + 4 > 512) continue;
+        window = (4 * s + lane) % 32;
+        place = s + lane;
+        kind = (s + lane) % 3;
+        for (int r = s / 32; r <= (place + 3) / 32; r++) begin
+          logic [255:0] data;
+          data = rng.noise();
+          for (int c = 0; c < 4; c++) begin
+            if ((place + c) / 32 == r) begin
+              data[8 * ((place + c) % 32) +: 8] = operands[kind][8 * c +: 8];
+            end
+          end
+          sb.push_row(window, r, data);
+        end
+        tags.push_back(sb.push_job(window, 336 + 2 * kind, s, place + 4, 100));
+        while (sb.row_queue.size() > 32 || sb.job_queue.size() > 16) begin
+          @(negedge clk);
+        end
+      end
+    end
+    wait_idle("byte sweep");
+    matched = 0;
+    foreach (tags[i]) begin
+      if (sb.done[tags[i]].report[55:54] == 2'd0) matched++;
+    end
+    $display("byte sweep: %0d jobs, %0d matches", tags.size(), matched);
+    if (matched * 10 < tags.size() * 9) begin
+      fail("byte sweep: most planted operands were not found");
+    end
+  endtask
+
+  // A report held at a pipe's offer while the queue is full enters the queue before
+  // the reports of threads that retired after it.
+  task automatic report_hold();
+    int fill [$];
+    int held;
+    int later [$];
+    load_program(344, '{match("", 80)});
+    sb.push_window_text(2, "report");
+    wait_idle("report hold setup");
+    for (int round = 0; round < 3; round++) begin
+      fill.delete();
+      later.delete();
+      mr_blocked = 1;
+      for (int i = 0; i < 9; i++) begin
+        fill.push_back(sb.push_job(2, 344, 0, 6, 10));
+      end
+      wait_cycles(150);
+      held = sb.push_job(2, 344, 0, 6, 10);
+      wait_cycles(100);
+      for (int i = 0; i < 4; i++) begin
+        later.push_back(sb.push_job(2, 344, 0, 6, 10));
+      end
+      wait_cycles(200 + 7 * round);
+      mr_blocked = 0;
+      wait_idle("report hold");
+      foreach (fill[i]) begin
+        if (sb.done[fill[i]].done_cycle >= sb.done[held].done_cycle) begin
+          fail($sformatf("report hold round %0d: a report queued before the stall came after the held one",
+                         round));
+        end
+      end
+      foreach (later[i]) begin
+        if (sb.done[later[i]].done_cycle <= sb.done[held].done_cycle) begin
+          fail($sformatf("report hold round %0d: a later report overtook the one held at the offer",
+                         round));
+        end
+      end
+    end
   endtask
 
   // Random programs and payloads, with rows and jobs racing on shared windows
@@ -933,7 +1083,8 @@ module rxe_tb;
           first_row = pick(16);
           last_row = first_row + pick(16 - first_row);
           for (int r = first_row; r <= last_row; r++) begin
-            sb.push_row(window, r, rng.row(chance(50) ? "abcd" : "abcdefgh"));
+            sb.push_row(window, r, chance(20) ? rng.high_row("abcd") :
+                                   rng.row(chance(50) ? "abcd" : "abcdefgh"));
           end
         end
         chosen = pick(bases.size());
@@ -1043,7 +1194,13 @@ module rxe_tb;
     no_match = 0;
     all_issues = 0;
     foreach (tags[i]) begin
-      if (sb.done[tags[i]].report[55:54] == 2'd1) no_match++;
+      logic [1:0] status;
+      status = sb.done[tags[i]].report[55:54];
+      if (status == 2'd1) no_match++;
+      if (status >= 2'd2) begin
+        fail($sformatf("workload job %0d ended with status %s, outside the workload's shape",
+                       tags[i], status_name(status)));
+      end
       all_issues += sb.done[tags[i]].issues;
     end
     rate = real'(last[0] - first[0]) / real'(last_cycle[0] - first_cycle[0]) +
@@ -1070,9 +1227,10 @@ module rxe_tb;
     load_program(340, '{ins(OP_CMP, "#")});
     load_program(341, '{ins(OP_CMP, "x"), ins(OP_STAR, "a"), match("y", 70)});
     random_window(0, "bcdefg");
+    // Runs of D/4, D/2+1 and D-1 push that many choice points and pop them all.
     for (int k = 0; k < 3; k++) begin
       int run;
-      run = (k == 0) ? 4 : (k == 1) ? 9 : 15;
+      run = (k == 0) ? model.depth / 4 : (k == 1) ? model.depth / 2 + 1 : model.depth - 1;
       text = "x";
       for (int i = 0; i < run; i++) text = {text, "a"};
       sb.push_window_text(1 + k, {text, "z"});
@@ -1129,6 +1287,11 @@ module rxe_tb;
       $display("latency %s: plain reissue %0.2f cycles, reissue after a pop %0.2f cycles",
                (round == 0) ? "one thread" : "six threads", plain_interval, pop_interval);
       foreach (pop_tags[i]) begin
+        if (sb.done[pop_tags[i]].report[55:54] != 2'd1 ||
+            (i > 0 && sb.done[pop_tags[i]].pops <= sb.done[pop_tags[i - 1]].pops)) begin
+          fail($sformatf("latency: pop job %0d ends %s after %0d pops", i,
+                         status_name(sb.done[pop_tags[i]].report[55:54]), sb.done[pop_tags[i]].pops));
+        end
         $display("  pop job: %0d issues, %0d pops, %0d cycles", sb.done[pop_tags[i]].issues,
                  sb.done[pop_tags[i]].pops, sb.done[pop_tags[i]].done_cycle - sb.done[pop_tags[i]].accept_cycle);
       end
@@ -1352,6 +1515,92 @@ module rxe_tb;
     stop_traffic();
     wait_idle("core reset run");
     check_counters("core reset run");
+
+    test_mode_resets();
+  endtask
+
+  // Test mode: both resets follow their pins, with scan_en low
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    int waited;
+    @(negedge clk);
+    test_mode = 1;
+    reg_write32(A_SCRATCH, 32'h7E57_0001);
+    load_word(3, 460, ins(OP_CMP, "#"));
+    sb.push_window_text(3, "");
+    sb.push_window_text(19, "");
+    for (int i = 0; i < 4; i++) begin
+      void'(sb.push_job((i % 2) ? 19 : 3, 460, 0, 512, 1000));
+    end
+    while (sb.job_queue.size() > 0 || jd_valid === 1'b1) @(negedge clk);
+    wait_cycles(50);
+
+    // Core reset: the logic clears with the port flops, and both return at the pin's rise
+    core_reset_enter();
+    #20;
+    core_reset_leave();
+    waited = 0;
+    while (pl_ready !== 1'b1 || jd_ready !== 1'b1) begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+      if (waited > 2) begin
+        fail("test mode: pl_ready or jd_ready not back two edges after the reset pin rose");
+        break;
+      end
+    end
+    reg_expect(A_SCRATCH, 0, "scratch after a core reset in test mode");
+    check_reset_counters("counters after a core reset in test mode", 0);
+    sb.push_window_text(8, probe_text());
+    void'(sb.push_job(8, 450, 0, 512, 100));
+    wait_idle("probe after a core reset in test mode");
+
+    // Register port reset for one edge while the core still shows its done level
+    fork
+      reg_write32(A_SCRATCH, 32'h7E57_0002);
+    join_none
+    wait (reg_ack === 1'b1);
+    #1;
+    reg_rst_n = 0;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1;
+    while (reg_busy) @(negedge reg_clk);
+    reg_expect(A_SCRATCH, 32'h7E57_0002, "scratch after a short register port reset in test mode");
+
+    // A request launched as the core leaves reset, cut by a register port reset while
+    // the core still holds off new requests. The write happens once or not at all.
+    value = 32'h7E57_0002;
+    for (int k = 0; k < 8; k++) begin
+      for (int m = 2; m < 5; m++) begin
+        logic [31:0] unused;
+        logic [31:0] now;
+        bit completed;
+        logic [31:0] written;
+        written = 32'h7E57_1000 + 16 * k + m;
+        core_reset_enter();
+        #10;
+        fork
+          reg_access(1, A_SCRATCH, written, unused, completed);
+        join_none
+        repeat (k) @(negedge clk);
+        core_reset_leave();
+        repeat (m) @(negedge reg_clk);
+        reg_rst_n = 0;
+        @(negedge reg_clk);
+        reg_rst_n = 1;
+        while (reg_busy) @(negedge reg_clk);
+        reg_read32(A_SCRATCH, now);
+        if (now !== 0 && now !== written) begin
+          fail($sformatf("test mode: scratch reads %h after a cut write of %h", now, written));
+        end
+      end
+    end
+    check_reset_counters("counters after the cut requests in test mode", 0);
+    repeat (4) @(negedge reg_clk);
+    @(negedge clk);
+    test_mode = 0;
+    wait_idle("test mode");
+    check_counters("test mode");
   endtask
 
   // R6, C5: register port reset alone with a bytecode write in flight
@@ -1387,6 +1636,12 @@ module rxe_tb;
       reg_rst_n = 0;
       reports_in_reg_reset = 0;
       repeat (50) @(negedge reg_clk);
+
+      // Jobs of the background traffic end in bursts, so the reset is held until a report
+      // shows the core running, within a bound longer than any background job.
+      for (int extra = 0; extra < 1000 && reports_in_reg_reset == 0; extra++) begin
+        @(negedge reg_clk);
+      end
       reg_rst_n = 1;
       scratch_done = 0;
       fork
@@ -1492,6 +1747,7 @@ module rxe_tb;
     streams_hold = 0;
     mr_stall_left = 0;
     long_stalls = 0;
+    mr_blocked = 0;
     pl_taken = 0;
     jd_taken = 0;
     jd_item_loaded = 0;

@@ -55,8 +55,27 @@ package rxe_cases_pkg;
       last.expected = report(0, status);
     endfunction
 
-    function void build();
+    // Nine E_REP pushes fit only when D is 9 or more
+    local function void expect_nine_repeats(int depth);
+      if (depth >= 9) begin
+        expect_match(5, 0, 28);
+      end else begin
+        expect_status(ST_OVERFLOW);
+      end
+    endfunction
+
+    local function string repeat_text(string unit, int count);
       string text;
+      text = "";
+      for (int i = 0; i < count; i++) begin
+        text = {text, unit};
+      end
+      return text;
+    endfunction
+
+    function void build(int depth);
+      string text;
+      string outcome;
 
       // Example of the specification
       add("smoke", "example ab then c", "xxabcx", 0, 6);
@@ -84,23 +103,42 @@ package rxe_cases_pkg;
       code(match("c", 3));
       expect_match(3, 0, 5);
 
-      text = "";
-      for (int i = 0; i < 9; i++) begin
-        text = {text, "abc"};
-      end
-      text = {text, "d"};
-      add("review", "R5 (abc)+d on nine repeats, operand in PLUSX", text, 0, 28);
+      // R5: the restart point stays in the context, so a PLUSX loop pushes once per pass
+      // and never re-enters multi-lane mode at its head.
+      text = {repeat_text("abc", 9), "d"};
+      outcome = (depth >= 9) ? "match" : "overflow";
+      add("review", $sformatf("R5 (abc)+d on nine repeats, operand in PLUSX, %s at D %0d", outcome,
+                              depth), text, 0, 28);
       code(ins(OP_PLUSX, "abc"));
       code(ins(OP_E_REP, "", -1, F_P));
       code(match("d", 5));
-      expect_match(5, 0, 28);
+      expect_nine_repeats(depth);
 
-      add("review", "R5 (abc)+d on nine repeats, body after PLUSX", text, 0, 28);
+      add("review", $sformatf("R5 (abc)+d on nine repeats, body after PLUSX, %s at D %0d", outcome,
+                              depth), text, 0, 28);
       code(ins(OP_PLUSX, ""));
       code(ins(OP_CMP, "abc"));
       code(ins(OP_E_REP, "", -2, F_P));
       code(match("d", 5));
-      expect_match(5, 0, 28);
+      expect_nine_repeats(depth);
+
+      // D-1 passes fill D-1 entries. A restart point pushed at each pass would need 2(D-1)
+      // and overflow.
+      text = {repeat_text("abc", depth - 1), "d"};
+      add("review", $sformatf("R5 (abc)+d on D-1 repeats, operand in PLUSX, %0d pushes at D %0d",
+                              depth - 1, depth), text, 0, 3 * depth - 2);
+      code(ins(OP_PLUSX, "abc"));
+      code(ins(OP_E_REP, "", -1, F_P));
+      code(match("d", 5));
+      expect_match(5, 0, 3 * depth - 2);
+
+      add("review", $sformatf("R5 (abc)+d on D-1 repeats, body after PLUSX, %0d pushes at D %0d",
+                              depth - 1, depth), text, 0, 3 * depth - 2);
+      code(ins(OP_PLUSX, ""));
+      code(ins(OP_CMP, "abc"));
+      code(ins(OP_E_REP, "", -2, F_P));
+      code(match("d", 5));
+      expect_match(5, 0, 3 * depth - 2);
 
       add("smoke", "optx x(yz)?w skipped", "axw", 0, 3);
       code(ins(OP_CMP, "x"));
@@ -300,28 +338,23 @@ package rxe_cases_pkg;
       again("length 1 with the byte beyond it", "ba", 0, 1);
       expect_status(ST_NO_MATCH);
 
-      // Stack depth 16
-      text = "";
-      for (int i = 0; i < 16; i++) begin
-        text = {text, "a"};
-      end
-      add("limits", "sixteen pushes fit", {text, "b"}, 0, 17);
+      // Stack depth D
+      text = repeat_text("a", depth);
+      add("limits", $sformatf("D pushes fit, D %0d", depth), {text, "b"}, 0, depth + 1);
       code(ins(OP_STAR, "a"));
       code(match("b", 29));
-      expect_match(29, 0, 17);
-      again("seventeenth push overflows", {text, "ab"}, 0, 18);
+      expect_match(29, 0, depth + 1);
+      again($sformatf("push D+1 overflows, D %0d", depth), {text, "ab"}, 0, depth + 2);
       expect_status(ST_OVERFLOW);
 
-      text = "";
-      for (int i = 0; i < 16; i++) begin
-        text = {text, "ab"};
-      end
-      add("limits", "sixteen E_REP pushes fit", {text, "c"}, 0, 33);
+      text = repeat_text("ab", depth);
+      add("limits", $sformatf("D E_REP pushes fit, D %0d", depth), {text, "c"}, 0, 2 * depth + 1);
       code(ins(OP_PLUSX, "ab"));
       code(ins(OP_E_REP, "", -1, F_P));
       code(match("c", 30));
-      expect_match(30, 0, 33);
-      again("seventeenth E_REP push overflows", {text, "abc"}, 0, 35);
+      expect_match(30, 0, 2 * depth + 1);
+      again($sformatf("E_REP push D+1 overflows, D %0d", depth), {text, "abc"}, 0,
+            2 * depth + 3);
       expect_status(ST_OVERFLOW);
     endfunction
   endclass
