@@ -1,0 +1,64 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on a deliberately broken input and
+failed as it should. The broken inputs were copies in scratch build folders and are
+not kept. The commands are given where they are short.
+
+Floorplan and memory map check
+------------------------------
+
+A copy of the placed DEF with the pipe 0 stack macro turned from N to E::
+
+    sed -E '/- u_pipe0\.u_stack\.u_bank\.u_ram fakeram_256x64/ s/\) N ;/) E ;/' \
+        build/rxe/place/rxe.def > bad_rotated.def
+    DEF=bad_rotated.def STAGE=place openroad -exit scripts/check_floorplan.tcl
+
+It printed ``FAIL macro placement: u_pipe0.u_stack.u_bank.u_ram is turned R270``
+with failures on overlap, an open 12.284 um channel, pins facing a macro and halos,
+and ended ``check_floorplan: 4 checks failed`` with exit 1. A copy with an extra
+fakeram_256x64 instance gave ``11 macro instances, not 10``, ``7 instances of
+fakeram_256x64, not 6`` and ``u_spare.u_ram is not in the memory map``.
+
+SLVT share
+----------
+
+A copy of the placed DEF with every LVT cell renamed to its SLVT twin gave
+``vt_share: FAIL, SLVT is 100.0 %`` and exit 1. A missing DEF also exits 1.
+
+Scan shift simulation
+---------------------
+
+A copy of the placed netlist with the scan input of ``u_pipe1.rd_abort`` (chain 3,
+stage 700) tied to 0 gave ``SCAN MISMATCH chain 3 in shift cycle 706`` and ``SCAN
+FAIL chain 3 is broken`` with exit 1. A copy with stages 700 and 701 of chain 3
+swapped keeps the chain's length, and failed on the stage comparison with 1252
+mismatches.
+
+Four-state reset check
+----------------------
+
+A copy of the RTL with the reset of ``mr_valid`` removed from the report queue
+gave ``XCHECK MISMATCH at 3.750 ns: mr_valid is x`` and ``XCHECK FAIL``. A netlist
+copy with the D pin of ``u_reports.mr_valid`` tied to its own output failed alike.
+
+Synthesis and platform checks
+-----------------------------
+
+An RTL copy with one bytecode bank missing stopped synthesis with ``4 instances of
+fakeram_256x64, expected 6``. A platform copy with a planted fakeram7_256x256 file
+and a configuration line naming it failed the set-up script's check.
+
+Equivalence
+-----------
+
+A synthesized netlist with one NOR2 replaced by a NAND2 gave ``NOT-EQUIVALENT``
+with exit 1.
+
+Layout constraint check
+-----------------------
+
+The check after placement failed on a constraint name that matches nothing, on a
+missing reset input delay (two unconstrained endpoints), on a macro moved onto
+another, and on 16 supply pins left on no net by the scan output buffers. The last
+was a real fault of the flow, mended by a ``global_connect`` after placement repair.
