@@ -20,7 +20,7 @@ export FLOW_HOME PLATFORM_DIR THREADS
 .DELETE_ON_ERROR:
 .PHONY: all platform synth reference eqcheck-synth floorplan place eqcheck-place sim bench early ci signoff clean FORCE
 
-all: eqcheck-synth eqcheck-place early
+all: eqcheck-synth eqcheck-place early gds views
 
 # Inputs by content
 # Each stage keeps the hashes of its inputs and rewrites that file only when they change. A stage
@@ -101,6 +101,73 @@ $(BUILD)/place/rxe.odb: $(BUILD)/place/inputs.sha
 	$(call logged,DEF=$(@D)/rxe.def STAGE=place $(ROUTER) scripts/check_floorplan.tcl,$(@D)/check_floorplan.log)
 	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
 
+# Clock trees, and timing repair behind them
+.PHONY: cts route final gds views
+cts: $(BUILD)/cts/rxe.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/place/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+
+$(BUILD)/cts/rxe.odb: $(BUILD)/cts/inputs.sha
+	$(call logged,IN_DB=$(BUILD)/place/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/cts.log flow/cts.tcl,$(@D)/cts.out)
+	$(call logged,IN_DB=$@ SDC=$(SDC_FLOW) REPORT=$(@D)/clocks.rpt $(ROUTER) scripts/clock_report.tcl,$(@D)/clock_report.log)
+	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
+
+# Global and detailed routing, on the router's own thread count
+route: $(BUILD)/route/rxe.odb
+
+$(BUILD)/route/rxe.odb: private THREADS := 8
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/cts/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+
+$(BUILD)/route/rxe.odb: $(BUILD)/route/inputs.sha
+	$(call logged,IN_DB=$(BUILD)/cts/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/route.log flow/route.tcl,$(@D)/route.out)
+
+# Fill, final database, netlists, parasitics and a picture
+final: $(BUILD)/final/rxe.odb
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/route/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+
+$(BUILD)/final/rxe.odb: $(BUILD)/final/inputs.sha
+	$(call logged,IN_DB=$(BUILD)/route/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
+	$(call logged,IN_DB=$@ SDC=$(SDC_FLOW) SPEF_SS=$(@D)/rxe_ss.spef SPEF_FF=$(@D)/rxe_ff.spef REPORT=$(@D)/clocks.rpt $(ROUTER) scripts/clock_report.tcl,$(@D)/clock_report.log)
+	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
+	$(call logged,DEF=$(@D)/rxe.def IMAGE=$(@D)/rxe.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(@D)/image.log)
+
+# GDS, merged with the cells' layout in KLayout. The macros have none and stay black boxes.
+gds: $(BUILD)/final/rxe.gds
+
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/gds/inputs.sha: $(BUILD)/final/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/rxe.def flow/merge_gds.py $(BUILD)/platform/ready,klayout -v)
+
+$(BUILD)/final/rxe.gds: $(BUILD)/gds/inputs.sha
+	$(call logged,klayout -zz -rd def_file=$(BUILD)/final/rxe.def -rd out_file=$@ -rd platform_dir=$(PLATFORM_DIR) -rd top=rxe -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd black_boxes='fakeram_.*' -r flow/merge_gds.py,$(BUILD)/gds/merge.log)
+
+# Abstract and timing views, each corner in a session of its own. The views' constraints are the
+# functional ones without the input driving cell, which the level above supplies.
+views: $(BUILD)/views/rxe_ss.lib $(BUILD)/views/rxe_ff.lib
+
+$(BUILD)/views/inputs.sha: $(BUILD)/final/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/rxe.def $(BUILD)/final/rxe_ss.spef $(BUILD)/final/rxe_ff.spef $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+
+$(BUILD)/views/rxe_func.sdc: $(BUILD)/views/inputs.sha
+	sed '/set_driving_cell/d' constraints/rxe_common.sdc > $(@D)/rxe_common.sdc
+	sed 's|^source constraints/rxe_common.sdc$$|source $(@D)/rxe_common.sdc|' $(SDC_FUNC) > $@
+	! grep -n 'constraints/rxe_common.sdc\|set_driving_cell' $@
+
+$(BUILD)/views/rxe_ss.lib: $(BUILD)/views/rxe_func.sdc
+	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_ss.spef CORNER=ss ABSTRACT=1 OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_ss.log flow/views.tcl,$(@D)/views_ss.out)
+
+$(BUILD)/views/rxe_ff.lib: $(BUILD)/views/rxe_func.sdc
+	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_ff.spef CORNER=ff OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_ff.log flow/views.tcl,$(@D)/views_ff.out)
+
 # Equivalence of the placed netlist
 eqcheck-place: $(BUILD)/eqcheck-place/passed
 
@@ -116,7 +183,7 @@ $(BUILD)/eqcheck-place/passed: $(BUILD)/eqcheck-place/inputs.sha
 # One bench run in the simulator, as in TEST=workload SEED=2 make sim
 TEST ?= smoke
 SEED ?= 1
-BENCH_FILES := tb/rxe_program.sv tb/rxe_model.sv $(sort $(wildcard tests/cases/*.sv)) $(sort $(wildcard tb/models/*.sv)) $(RTL) tb/rxe_tb.sv
+BENCH_FILES := tb/rxe_program.sv tb/rxe_model.sv tb/rxe_bench.sv $(sort $(wildcard tests/cases/*.sv)) $(sort $(wildcard tb/models/*.sv)) $(RTL) tb/rxe_tb.sv
 
 sim:
 	$(SIMULATE) $(BENCH_FILES) --top rxe_tb +test=$(TEST) +seed=$(SEED)
@@ -132,15 +199,46 @@ xcheck-rtl:
 xcheck-place: $(BUILD)/place/rxe.odb
 	$(XCHECK) $(BUILD)/place/rxe.v $(BUILD)/xcheck-place
 
+# The same on the final layout, with its floorplan and memory map
+.PHONY: scan-final xcheck-final floorplan-final own-final
+scan-final: $(BUILD)/final/rxe.odb
+	$(SCAN_SIM) $(BUILD)/final/rxe.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan-final
+
+xcheck-final: $(BUILD)/final/rxe.odb
+	$(XCHECK) $(BUILD)/final/rxe.v $(BUILD)/xcheck-final
+
+floorplan-final: $(BUILD)/final/rxe.odb
+	$(call logged,DEF=$(BUILD)/final/rxe.def STAGE=final $(ROUTER) scripts/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
+	tail -n 1 $(BUILD)/final/check_floorplan.log
+
+own-final: scan-final xcheck-rtl xcheck-final floorplan-final
+
+# Equivalence of the routed netlist
+eqcheck-final: $(BUILD)/eqcheck-final/passed
+
+$(BUILD)/eqcheck-final/inputs.sha: $(BUILD)/final/rxe.odb $(BUILD)/reference/rxe.v FORCE
+	$(call hash_inputs,$(BUILD)/final/rxe.v $(BUILD)/reference/rxe.v $(BUILD)/reference/rxe.findings tools/eqcheck/prove.tcl,$(EQUIVALENCE_VERSION))
+
+$(BUILD)/eqcheck-final/passed: $(BUILD)/eqcheck-final/inputs.sha
+	rm -f $@
+	$(call logged,$(PROVE) $(@D)/run $(BUILD)/reference/rxe.v $(BUILD)/final/rxe.v - $(PROVE_ARGS),$(@D)/prove.log)
+	cp $< $@
+	tail -n 1 $(@D)/prove.log
+
 # Checks through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 early: $(BUILD)/place/rxe.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/rxe.def --out build/signoff-early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+# Whole sign-off: every stage from a clean checkout, the sign-off command, then the own checks.
+# The own checks run even when the command fails, and either failure fails the target.
+signoff: views $(BUILD)/final/rxe.gds eqcheck-synth eqcheck-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(MAKE) own-final || status=1; \
+	exit $$status
 
 # Continuous integration
 ci:

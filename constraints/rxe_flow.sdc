@@ -15,7 +15,15 @@ set_false_path -from [get_ports test_mode]
 # Reset pins
 # In test mode the pins drive the resets directly, so layout times them as ordinary inputs with
 # their hold checks. The functional mode's bound on each pin is then met with room to spare.
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+# They count from the mean clock arrival, as the other ports do, so that hold repair after the
+# clock tree does not pad every reset endpoint by the whole insertion delay.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
+
+# Scan enable into the register port
+# scan_en is timed against clk, but chain 7's flops are clocked by reg_clk with 300 ps of hold
+# uncertainty, and no delay meets both. The hold check is cut on these paths alone: scan_en is
+# held constant in both sign-off modes and changes only between shift and capture at 10 ns.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
 
 source constraints/rxe_crossings.sdc

@@ -127,3 +127,49 @@ set place(density) 0.62
 set place(setup_margin) 0
 set place(max_utilization) 80
 set place(congestion_estimate) 1
+
+# Clock tree
+# Clock wires are estimated on M5, and trunks route on M5 to M7 with doubled width and spacing.
+set cts(wire_layer) M5
+set cts(trunk_layers) M5-M7
+set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(max_skew) 25
+set cts(max_sink_slew) 50
+set cts(trunk_rule) clock_trunk
+set cts(port_buffer) BUFx4_ASAP7_75t_L
+set cts(macro_clock_pin) clk
+# The macros take their clock from a branch of their own at the clock port, and the register tree waits
+# behind a few buffers, so that the macros lead the registers and their 50 ps input hold needs no buffers.
+set cts(macro_root_buffer) BUFx24_ASAP7_75t_L
+set cts(macro_buffers) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts(register_delay_buffer) BUFx12_ASAP7_75t_L
+set cts(register_delay_stages_max) 8
+# The macros need a lead of 75 ps at the fast corner. The tree aims higher, for what routing changes.
+set cts(macro_lead_min) 75
+set cts(macro_lead_aim) 80
+
+# Timing repair after the tree
+set post_cts(dont_use) {*_ASAP7_75t_R DFF*_SL SDF*_SL}
+set post_cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set post_cts(setup_margin) 10
+set post_cts(hold_margin) 8
+set post_cts(delay_cell_clock) reg_clk
+set post_cts(max_buffer_percent) 30
+set post_cts(max_utilization) 80
+
+# Routing
+# Capacity cuts near those of placement, higher on the crowded lower layers.
+set route(layer_adjustments) {M2-M3 0.3 M4-M7 0.2}
+set route(congestion_iterations) 100
+set route(setup_margin) 5
+set route(hold_margin) 10
+set route(time_limit) 3600
+set route(extraction_rules) rcx_patterns.rules
+
+# Final stage
+# Each flavour needs fill of its own implant beside its cells.
+set final(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set final(rcx_model,ss) 0
+set final(rcx_model,ff) 0
+set final(image_width) 1400

@@ -1,5 +1,5 @@
 # Checks a floorplanned or placed rxe layout against the floorplan, memory map and scan targets.
-# Environment: DEF (layout to check), PLATFORM_DIR, STAGE (floorplan or place, default place).
+# Environment: DEF (layout to check), PLATFORM_DIR, STAGE (floorplan, place or final, default place).
 # Prints PASS or FAIL for each check and exits with 1 if any fails.
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -22,8 +22,8 @@ proc verdict {name problems {figure ""}} {
 
 set platform_dir [required_env PLATFORM_DIR]
 set stage [env_or STAGE place]
-if {$stage ni {floorplan place}} {
-  error "STAGE must be floorplan or place, not $stage"
+if {$stage ni {floorplan place final}} {
+  error "STAGE must be floorplan, place or final, not $stage"
 }
 read_platform_lefs $platform_dir
 read_def [required_env DEF]
@@ -113,9 +113,14 @@ if {$core_height < $floorplan(height_min) || $core_height > $floorplan(height_ma
 verdict outline $problems "(core [format %.3f $core_width] x [format %.3f $core_height] um, ratio [format %.2f $ratio])"
 
 # Utilization: cells, taps and macros over the core
+# Fill and decap cells of the final stage only fill gaps, so they are not counted.
 set used 0.0
 foreach inst [$block getInsts] {
-  set used [expr {$used + [master_area [$inst getMaster]]}]
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + [master_area $master]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
 set problems {}

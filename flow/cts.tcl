@@ -1,0 +1,204 @@
+# rxe clock tree stage and timing repair behind it
+# Environment: IN_DB (placed database), SDC, PLATFORM_DIR, OUT_DIR, THREADS (default 4). Writes rxe.odb,
+# rxe.def and cts.rpt into OUT_DIR.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/figures.tcl
+source $flow_dir/clocks.tcl
+
+set start_time [clock seconds]
+set lap_time $start_time
+set_thread_count [env_or THREADS 4]
+set platform_dir [required_env PLATFORM_DIR]
+set out_dir [required_env OUT_DIR]
+set sdc [required_env SDC]
+file mkdir $out_dir
+open_report $out_dir/cts.rpt
+
+# Design
+read_db [required_env IN_DB]
+read_corner_libraries $platform_dir {ss ff}
+read_sdc $sdc
+set_wire_values $platform_dir
+set_routing_layers -signal $signal_layers -clock $cts(trunk_layers)
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells $post_cts(dont_use)]
+set block [ord::get_db_block]
+note "Clock tree of rxe"
+note ""
+lap "read"
+
+# Port buffers
+# Sign-off wants a buffer between each switching input and its logic. Inputs that meet logic directly get
+# one here, and the repairs keep the buffers of ports.
+set_opt_config -keep_port_buffers 1
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set meets_logic 1
+    }
+  }
+  if {$meets_logic} {
+    insert_buffer -buffer_cell $cts(port_buffer) -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+note "port buffers added: $port_buffers"
+
+# Clock wires on upper layers
+set_wire_rc -clock -layer $cts(wire_layer)
+create_ndr -name $cts(trunk_rule) -width [list $cts(trunk_layers) *2] -spacing [list $cts(trunk_layers) *2]
+
+# Macro clock pins off the register tree
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [block_instances] {
+  set iterm [$inst findITerm $cts(macro_clock_pin)]
+  if {[$iterm getNet] ne $clock_net} {
+    error "[$inst getName] is not clocked by clk"
+  }
+  $iterm disconnect
+  lappend macro_clock_pins $iterm
+}
+
+# Register trees
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
+  -max_sink_slew $cts(max_sink_slew) -apply_ndr none
+lap "register trees"
+
+# Macro branch from the clock port
+# A buffer at the port drives the macro clock pins, and the tree builder buffers that net alone.
+set core_top [to_microns [[$block getCoreArea] yMax]]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(macro_root_buffer)] u_macro_clock_root]
+$branch_root setLocation [$port_box xMin] [to_dbu [expr {$core_top - 2.0}]]
+$branch_root setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block clk_macro]
+[$branch_root findITerm A] connect $clock_net
+[$branch_root findITerm Y] connect $branch_net
+foreach iterm $macro_clock_pins {
+  $iterm connect $branch_net
+}
+clock_tree_synthesis -clk_nets [$branch_net getName] -root_buf $cts(macro_root_buffer) -buf_list $cts(macro_buffers) \
+  -max_sink_slew $cts(max_sink_slew) -apply_ndr none
+detailed_placement
+lap "macro branch"
+
+# Register tree held back behind buffers until the macros lead it by enough at the fast corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_root_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getInst] ne $branch_root} {
+    lappend tree_root_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+set delay_stages 0
+while {[macro_lead clk ff] < $cts(macro_lead_aim)} {
+  if {$delay_stages == $cts(register_delay_stages_max)} {
+    error "the macros lead the registers of clk by under $cts(macro_lead_aim) ps after $delay_stages delay stages"
+  }
+  insert_buffer -buffer_cell $cts(register_delay_buffer) -load_pins $tree_root_pins \
+    -buffer_name clock_delay_$delay_stages -net_name clock_delay_$delay_stages
+  incr delay_stages
+  estimate_parasitics -placement
+}
+detailed_placement
+note "register tree delay stages: $delay_stages"
+lap "register tree delay"
+
+# Trunk rule
+# The rule goes on nets that drive only clock buffers, never on nets at registers or macros.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver_only_buffers 1
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr sinks
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![string match "BUF*" [$master getName]]} {
+      set driver_only_buffers 0
+    }
+  }
+  if {$driver_only_buffers && $sinks > 0} {
+    assign_ndr -ndr $cts(trunk_rule) -net [$net getName]
+    incr trunk_nets
+  }
+}
+note "trunk nets with $cts(trunk_rule): $trunk_nets"
+
+# Tree as built
+note ""
+note "clock arrival after the tree, before repair"
+note_clock_figures {clk reg_clk} {ss ff}
+lap "tree figures"
+
+# Constraints against the built tree
+# Port budgets count from the mean clock arrival at the registers, so the SDC is read again now.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Electrical and setup repair at the slow corner
+repair_design -max_utilization $post_cts(max_utilization)
+repair_timing -setup -setup_margin $post_cts(setup_margin) -max_utilization $post_cts(max_utilization)
+detailed_placement
+estimate_parasitics -placement
+lap "setup repair"
+
+# Hold repair at both corners
+# The register port clock's 300 ps of hold uncertainty is set aside while plain buffers mend the other
+# clock. The SDC then restores it, and the delay cells are freed for what is left. Only the ends under the
+# margin get buffers, as the repair otherwise pads ends that meet it too.
+set names [instance_names]
+set_clock_uncertainty -hold 0 [get_clocks $post_cts(delay_cell_clock)]
+repair_timing -hold -hold_margin $post_cts(hold_margin) -max_utilization $post_cts(max_utilization) \
+  -max_buffer_percent $post_cts(max_buffer_percent) -hold_missed_only
+lassign [added_buffers $names] plain_hold_buffers plain_hold_buffers_at_macros
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells $post_cts(hold_cells)]
+repair_timing -hold -hold_margin $post_cts(hold_margin) -max_utilization $post_cts(max_utilization) \
+  -max_buffer_percent $post_cts(max_buffer_percent) -hold_missed_only
+set_dont_use [get_lib_cells $post_cts(hold_cells)]
+detailed_placement
+check_placement
+lassign [added_buffers $names] hold_buffers hold_buffers_at_macros
+lap "hold repair"
+
+# Supplies of the new cells
+global_connect
+
+# Figures
+estimate_parasitics -placement
+note ""
+note "hold buffers        $hold_buffers, $hold_buffers_at_macros of them at macro inputs"
+note "                    [expr {$hold_buffers - $plain_hold_buffers}] for $post_cts(delay_cell_clock), which may be delay cells"
+note_timing
+note ""
+note "clock arrival after repair"
+note_clock_figures {clk reg_clk} {ss ff}
+note_cells
+lap "figures"
+
+# Results
+write_db $out_dir/rxe.odb
+write_def $out_dir/rxe.def
+note "run time            [expr {[clock seconds] - $start_time}] s"
+close_report
