@@ -33,7 +33,30 @@ module rxe_reset_sync (
   end
 
   // test mode bypass
-  assign rst_core = test_mode ? ~rst_n_in : asserted_d1;
-  assign rst_port = test_mode ? ~rst_n_in : (asserted | asserted_d1 | asserted_d2);
+  // Each choice is a kit AND-OR cell. Synthesis built a plain multiplexer with a consensus term
+  // that let the pin reach every reset flop with test_mode at 0, which the reset crossing forbids.
+  logic pin_asserted;
+  logic functional_mode;
+  logic port_hold;
+
+  assign pin_asserted = ~rst_n_in;
+  assign functional_mode = ~test_mode;
+  assign port_hold = asserted | asserted_d1 | asserted_d2;
+
+  AO22x1_ASAP7_75t_L u_core_select (
+    .A1 (test_mode),
+    .A2 (pin_asserted),
+    .B1 (functional_mode),
+    .B2 (asserted_d1),
+    .Y  (rst_core)
+  );
+
+  AO22x1_ASAP7_75t_L u_port_select (
+    .A1 (test_mode),
+    .A2 (pin_asserted),
+    .B1 (functional_mode),
+    .B2 (port_hold),
+    .Y  (rst_port)
+  );
 
 endmodule

@@ -212,7 +212,7 @@ module rxe_tb;
 
     // Transfers; a row counts before a job of the same cycle. Port flops mean nothing
     // before the first reset has reached them.
-    if (rst_n === 1'b0 && core_low_edges == 3) begin
+    if (rst_n === 1'b0 && core_low_edges == 4) begin
       reset_acted = 1;
     end
     pl_taken = reset_acted && pl_valid === 1'b1 && pl_ready === 1'b1;
