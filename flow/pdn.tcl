@@ -20,8 +20,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries signals only, so M8 reaches down to the M5 straps by via stacks. Each M8 strap lies between
 # two pairs of M6 straps, which keeps the stacks clear of the other supply. The cut pitches widen the
-# default via arrays, whose V6 and V8 cuts stand closer than the design rules allow.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(via_stack_cut_pitch)
+# default via arrays, whose V6 and V8 cuts stand closer than the design rules allow. The row limit keeps
+# the stacks' M6 patches under the 0.64 um M6 width limit and gives the V6 and V7 arrays equal rows, so
+# that M7 encloses every V7.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(via_stack_cut_pitch) \
+  -max_rows $pdn(via_stack_max_rows)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(m8_m9_cut_pitch)
 
 # Macro grid
@@ -31,6 +34,7 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_stripe -grid macros -layer M5 -width $pdn(m5_width) -spacing $pdn(m5_spacing) \
   -pitch $pdn(macro_m5_pitch) -offset $pdn(macro_m5_offset)
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn(via_stack_cut_pitch)
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn(via_stack_cut_pitch) \
+  -max_rows $pdn(via_stack_max_rows)
 
 pdngen

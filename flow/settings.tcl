@@ -100,6 +100,7 @@ set pdn(m9_offset) 5.0
 set pdn(macro_m5_pitch) 2.7
 set pdn(macro_m5_offset) 1.0
 set pdn(via_stack_cut_pitch) 0.078
+set pdn(via_stack_max_rows) 8
 set pdn(m8_m9_cut_pitch) 0.114
 set pdn(m8_resistance) 8.4e-3
 set pdn(m9_resistance) 8.9e-3
