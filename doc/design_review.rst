@@ -86,34 +86,40 @@ First review
      - high
      - West strip of at least 16 um, channels closed or at least 14 um, pipe 1's
        bytecode column flush with the east edge, pins facing logic.
-     - ``signoff run --early`` on the placed design, and the floorplan check
+     - ``signoff run --early`` on the placed design (taps passed, 47,523 of
+       47,523 cells within reach), and the floorplan check (passed, west strip
+       17.28 um)
    * - R10
      - The cell limit of 100,000 with the factor of 1.5 admits three times the
        planned size.
      - high
      - No change to the locked value. The size is held by the sizing rule:
        ``THREADS`` is set from the first synthesis.
-     - first synthesis count and the chosen ``THREADS`` in the run records
+     - first synthesis: 35,612 cells at 16 threads, 42,903 at 24; ``THREADS``
+       set to 24 (run record on the choice of ``THREADS``)
    * - R11
      - The macro-area goal admits fourteen 256x64 macros as well as the planned
        ten.
      - medium
      - The floorplan check requires exactly the ten named instances and no
        256x256.
-     - floorplan check on every placed and routed design
+     - floorplan check on every placed and routed design: ten instances of the
+       two kinds, passed on the first full pass
    * - R12
      - A 368 x 92 um core at 52% needs 7,774 um2 of cells, more than the planned
        count gives.
      - medium
      - Height from the macros, width from the area, ratio 3.5 to 4.5, and
        ``THREADS`` chosen from the cell area as well.
-     - first placement's outline and utilization in the run records
+     - first placement: core 367.2 x 92.3 um, ratio 3.98, 52.1% (run record on
+       the choice of ``THREADS``)
    * - R13
      - A 60 ps macro clock lead at SS shrinks to 38 ps at FF, short of the
        macros' 50 ps hold.
      - medium
      - The macro clock leads the flops by at least 75 ps at FF.
-     - hold at FF after clock tree synthesis, in the first full pass
+     - first full pass: every macro leads by at least 75.8 ps at FF, no hold
+       buffer on a macro input, hold met at FF (+3.4 ps)
 
 Second review
 -------------
