@@ -233,10 +233,12 @@ early: $(BUILD)/place/rxe.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/rxe.def --out build/signoff-early
 
 # Whole sign-off: every stage from a clean checkout, the sign-off command, then the own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 # The own checks run even when the command fails, and either failure fails the target.
 signoff: views $(BUILD)/final/rxe.gds eqcheck-synth eqcheck-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-final || status=1; \
 	exit $$status
 
