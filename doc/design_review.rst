@@ -104,7 +104,7 @@ First review
      - The floorplan check requires exactly the ten named instances and no
        256x256.
      - floorplan check on every placed and routed design: ten instances of the
-       two kinds, passed on the first full pass
+       two kinds, passed on the final pass
    * - R12
      - A 368 x 92 um core at 52% needs 7,774 um2 of cells, more than the planned
        count gives.
@@ -118,8 +118,8 @@ First review
        macros' 50 ps hold.
      - medium
      - The macro clock leads the flops by at least 75 ps at FF.
-     - first full pass: every macro leads by at least 75.8 ps at FF, no hold
-       buffer on a macro input, hold met at FF (+3.4 ps)
+     - final pass: every macro leads by at least 79.4 ps at FF, no hold buffer
+       on a macro input, hold met at FF (+6.2 ps)
 
 Second review
 -------------

@@ -17,6 +17,14 @@ synthesis, 20 threads       2a78e11 synthesis   -105.1    --       --         --
 synthesis, 24 threads       2a78e11 synthesis   -104.5    --       --         --        --    6,632
 placement, 16 threads       2a78e11 placement   +202.7    0        -12.9      34        --    6,651.5
 placement, 24 threads       2a78e11 placement   +138.1    0        -13.2      99        --    8,040.6
+first full pass             3e01abe sign-off    +141.2    0        +3.4       0         270   8,809.2
+final pass                  86d3dcf sign-off    +148.9    0        +6.2       0         0     8,881.2
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
-Records: threads.rst (the size rule and the choice of ``THREADS``).
+The two sign-off rows give the sign-off command's slack over both modes and all
+corners on extracted parasitics, its DRC markers outside the rules that stock blocks
+also break, and zero overflow and router violations from the flow.
+
+Records: threads.rst (the size rule and the choice of ``THREADS``), own-checks.rst
+(each own check failing on a broken input), first-full-pass.rst and final-pass.rst.
+signoff.csv is written by the sign-off command's ``--record`` option, not by hand.
