@@ -31,7 +31,8 @@ layout_check = IN_DB=$(1) SDC=$(2) laypnr --no-guess --run-record $(3) -exit -no
 # Usage: $(PROVE) FOLDER REFERENCE NETLIST STAGES
 EQUIVALENCE_VERSION = eqcheck --version
 EQUIVALENCE_WALL = 1800
-PROVE = tclsh tools/eqcheck/prove.tcl
+PROVE_SCRIPT = tools/eqcheck/prove.tcl
+PROVE = tclsh $(PROVE_SCRIPT)
 PROVE_ARGS = $(EQUIVALENCE_WALL) $(THREADS) $(TOOL_LIBERTY)
 
 # Simulation
@@ -45,3 +46,6 @@ SCAN_SIM = SIMULATOR="poppy sim --top scan_shift_tb -nospecify --timescale 1ns/1
            tclsh scripts/scan_shift_sim.tcl
 XCHECK = SIMULATOR="poppy sim --top xcheck_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
          tclsh scripts/xcheck.tcl
+
+# Commands that the build needs from the machine
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
