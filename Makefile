@@ -18,9 +18,9 @@ export FLOW_HOME PLATFORM_DIR THREADS
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all platform synth reference eqcheck-synth floorplan place eqcheck-place sim bench early ci signoff clean FORCE
+.PHONY: all platform synth reference equiv-synth floorplan place equiv-place sim bench early ci signoff clean FORCE
 
-all: eqcheck-synth eqcheck-place early gds views
+all: equiv-synth equiv-place early gds views
 
 # Inputs by content
 # Each stage keeps the hashes of its inputs and rewrites that file only when they change. A stage
@@ -67,12 +67,12 @@ $(BUILD)/reference/rxe.v: $(BUILD)/reference/inputs.sha
 	$(call logged,$(REFERENCE),$(@D)/reference.log)
 
 # Equivalence of the synthesized netlist
-eqcheck-synth: $(BUILD)/eqcheck-synth/passed
+equiv-synth: $(BUILD)/equiv-synth/passed
 
-$(BUILD)/eqcheck-synth/inputs.sha: $(BUILD)/synth/rxe.v $(BUILD)/reference/rxe.v FORCE
-	$(call hash_inputs,$(BUILD)/synth/rxe.v $(BUILD)/reference/rxe.v $(BUILD)/reference/rxe.findings tools/eqcheck/prove.tcl,$(EQUIVALENCE_VERSION))
+$(BUILD)/equiv-synth/inputs.sha: $(BUILD)/synth/rxe.v $(BUILD)/reference/rxe.v FORCE
+	$(call hash_inputs,$(BUILD)/synth/rxe.v $(BUILD)/reference/rxe.v $(BUILD)/reference/rxe.findings $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
 
-$(BUILD)/eqcheck-synth/passed: $(BUILD)/eqcheck-synth/inputs.sha
+$(BUILD)/equiv-synth/passed: $(BUILD)/equiv-synth/inputs.sha
 	rm -f $@
 	$(call logged,$(PROVE) $(@D)/run $(BUILD)/reference/rxe.v $(BUILD)/synth/rxe.v $(BUILD)/synth/stages $(PROVE_ARGS),$(@D)/prove.log)
 	cp $< $@
@@ -169,12 +169,12 @@ $(BUILD)/views/rxe_ff.lib: $(BUILD)/views/rxe_func.sdc
 	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_ff.spef CORNER=ff OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_ff.log flow/views.tcl,$(@D)/views_ff.out)
 
 # Equivalence of the placed netlist
-eqcheck-place: $(BUILD)/eqcheck-place/passed
+equiv-place: $(BUILD)/equiv-place/passed
 
-$(BUILD)/eqcheck-place/inputs.sha: $(BUILD)/place/rxe.odb $(BUILD)/reference/rxe.v FORCE
-	$(call hash_inputs,$(BUILD)/place/rxe.v $(BUILD)/reference/rxe.v $(BUILD)/reference/rxe.findings tools/eqcheck/prove.tcl,$(EQUIVALENCE_VERSION))
+$(BUILD)/equiv-place/inputs.sha: $(BUILD)/place/rxe.odb $(BUILD)/reference/rxe.v FORCE
+	$(call hash_inputs,$(BUILD)/place/rxe.v $(BUILD)/reference/rxe.v $(BUILD)/reference/rxe.findings $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
 
-$(BUILD)/eqcheck-place/passed: $(BUILD)/eqcheck-place/inputs.sha
+$(BUILD)/equiv-place/passed: $(BUILD)/equiv-place/inputs.sha
 	rm -f $@
 	$(call logged,$(PROVE) $(@D)/run $(BUILD)/reference/rxe.v $(BUILD)/place/rxe.v - $(PROVE_ARGS),$(@D)/prove.log)
 	cp $< $@
@@ -214,12 +214,12 @@ floorplan-final: $(BUILD)/final/rxe.odb
 own-final: scan-final xcheck-rtl xcheck-final floorplan-final
 
 # Equivalence of the routed netlist
-eqcheck-final: $(BUILD)/eqcheck-final/passed
+equiv-final: $(BUILD)/equiv-final/passed
 
-$(BUILD)/eqcheck-final/inputs.sha: $(BUILD)/final/rxe.odb $(BUILD)/reference/rxe.v FORCE
-	$(call hash_inputs,$(BUILD)/final/rxe.v $(BUILD)/reference/rxe.v $(BUILD)/reference/rxe.findings tools/eqcheck/prove.tcl,$(EQUIVALENCE_VERSION))
+$(BUILD)/equiv-final/inputs.sha: $(BUILD)/final/rxe.odb $(BUILD)/reference/rxe.v FORCE
+	$(call hash_inputs,$(BUILD)/final/rxe.v $(BUILD)/reference/rxe.v $(BUILD)/reference/rxe.findings $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
 
-$(BUILD)/eqcheck-final/passed: $(BUILD)/eqcheck-final/inputs.sha
+$(BUILD)/equiv-final/passed: $(BUILD)/equiv-final/inputs.sha
 	rm -f $@
 	$(call logged,$(PROVE) $(@D)/run $(BUILD)/reference/rxe.v $(BUILD)/final/rxe.v - $(PROVE_ARGS),$(@D)/prove.log)
 	cp $< $@
@@ -236,19 +236,26 @@ early: $(BUILD)/place/rxe.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # The own checks run even when the command fails, and either failure fails the target.
-signoff: views $(BUILD)/final/rxe.gds eqcheck-synth eqcheck-final
+signoff: views $(BUILD)/final/rxe.gds equiv-synth equiv-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-final || status=1; \
 	exit $$status
 
+# Commands of the machine that the build needs
+.PHONY: tools-present
+tools-present:
+	@for command in $(TOOL_COMMANDS) signoff verilator openroad klayout yosys; do \
+	    command -v $$command >/dev/null || { echo "missing command: $$command" >&2; exit 1; }; \
+	done
+
 # Continuous integration
 ci:
 	$(MAKE) bench
 	$(MAKE) synth
-	$(MAKE) eqcheck-synth
+	$(MAKE) equiv-synth
 	$(MAKE) place
-	$(MAKE) eqcheck-place
+	$(MAKE) equiv-place
 	$(MAKE) early
 
 clean:
