@@ -87,3 +87,9 @@ max = 7
 figure = "macro_area_um2"
 min = 9831.0
 max = 9832.0
+
+# Outline fixed at RTL freeze: die 371.52 x 96.66 um, core 367.20 x 92.34 um at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 35911.0
+max = 35911.25
