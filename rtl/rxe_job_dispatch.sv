@@ -59,93 +59,80 @@ module rxe_job_dispatch (
   assign job_accepted = accept_valid;
 
   // pipe queues
-  logic [63:0]         slot_data  [2][DEPTH];
-  logic [ROW_BITS-1:0] slot_wait  [2][DEPTH];
-  logic                slot_clear [2][DEPTH];
-  logic [1:0]          head       [2];
-  logic [1:0]          tail       [2];
-  logic [1:0]          count      [2];
-
   logic [1:0]          push;
   logic [1:0]          pop;
-  logic [1:0]          count_next [2];
   logic [1:0]          taking;
   logic [1:0]          room;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      push[p] = accept_valid & (accept_data[55] == 1'(p));
-      pop[p] = job_valid[p] & job_ready[p];
-      count_next[p] = count[p] + 2'(push[p]) - 2'(pop[p]);
-    end
-  end
+  for (genvar p = 0; p < 2; p++) begin : g_queue
+    logic [1:0]          head;
+    logic [1:0]          tail;
+    logic [1:0]          count;
+    logic [1:0]          count_next;
+    logic [DEPTH-1:0]    slot_clear;
+    logic [63:0]         slot_data [DEPTH];
 
-  // pipe outputs
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      job_valid[p] = (count[p] != 2'd0) & slot_clear[p][0];
-      job_desc[p] = slot_data[p][0];
+    assign push[p] = accept_valid & (accept_data[55] == 1'(p));
+    assign pop[p] = job_valid[p] & job_ready[p];
+    assign count_next = count + 2'(push[p]) - 2'(pop[p]);
+
+    // pipe output
+    always_comb begin
+      job_valid[p] = (count != 2'd0) & slot_clear[0];
+      job_desc[p] = slot_data[0];
       for (int i = 1; i < DEPTH; i++) begin
-        if (head[p] == 2'(i)) begin
-          job_valid[p] = (count[p] != 2'd0) & slot_clear[p][i];
-          job_desc[p] = slot_data[p][i];
+        if (head == 2'(i)) begin
+          job_valid[p] = (count != 2'd0) & slot_clear[i];
+          job_desc[p] = slot_data[i];
         end
       end
     end
-  end
 
-  // queue pointers
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+    // queue pointers
+    always_ff @(posedge clk) begin
       if (rst) begin
-        head[p] <= 2'd0;
-        tail[p] <= 2'd0;
-        count[p] <= 2'd0;
+        head <= 2'd0;
+        tail <= 2'd0;
+        count <= 2'd0;
       end else begin
-        count[p] <= count_next[p];
+        count <= count_next;
         if (push[p]) begin
-          tail[p] <= (tail[p] == 2'(DEPTH - 1)) ? 2'd0 : tail[p] + 2'd1;
+          tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
         end
         if (pop[p]) begin
-          head[p] <= (head[p] == 2'(DEPTH - 1)) ? 2'd0 : head[p] + 2'd1;
+          head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
         end
       end
     end
-  end
 
-  // queue slots
-  logic slot_written [2][DEPTH];
+    // queue slots
+    for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+      logic [63:0]         data;
+      logic [ROW_BITS-1:0] wait_rows;
+      logic                clear;
+      logic                written;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_written[p][i] = written_valid[p] & (written_window[p] == slot_data[p][i][54:51]);
-      end
-    end
-  end
+      assign written = written_valid[p] & (written_window[p] == data[54:51]);
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push[p] && (tail[p] == 2'(i))) begin
-          slot_data[p][i] <= accept_data;
-          slot_wait[p][i] <= job_tag_rows;
-          slot_clear[p][i] <= (job_tag_rows == '0);
+      always_ff @(posedge clk) begin
+        if (push[p] && (tail == 2'(i))) begin
+          data <= accept_data;
+          wait_rows <= job_tag_rows;
+          clear <= (job_tag_rows == '0);
         end else begin
-          slot_wait[p][i] <= slot_wait[p][i] - ROW_BITS'(slot_written[p][i]);
-          slot_clear[p][i] <= (slot_wait[p][i] == '0) | ((slot_wait[p][i] == ROW_BITS'(1)) & slot_written[p][i]);
+          wait_rows <= wait_rows - ROW_BITS'(written);
+          clear <= (wait_rows == '0) | ((wait_rows == ROW_BITS'(1)) & written);
         end
       end
-    end
-  end
 
-  // Ready leaves room in every queue for the job in the acceptance register
-  // and for one more job of either pipe.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      taking[p] = jd_valid & jd_ready & (jd_data[55] == 1'(p));
-      room[p] = taking[p] ? (count_next[p] <= 2'd1) : (count_next[p] <= 2'd2);
+      assign slot_data[i] = data;
+      assign slot_clear[i] = clear;
     end
+
+    // Ready leaves room for the job in the acceptance register and for one
+    // more job of either pipe.
+    assign taking[p] = jd_valid & jd_ready & (jd_data[55] == 1'(p));
+    assign room[p] = taking[p] ? (count_next <= 2'd1) : (count_next <= 2'd2);
   end
 
   always_ff @(posedge clk) begin

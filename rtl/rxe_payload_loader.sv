@@ -134,101 +134,92 @@ module rxe_payload_loader (
   assign job_tag_rows = rows_open[job_tag_window] + ROW_BITS'(row_added[job_tag_window]) - ROW_BITS'(row_written[job_tag_window]);
 
   // pipe queues
-  logic [255:0]        slot_data   [2][DEPTH];
-  logic [3:0]          slot_window [2][DEPTH];
-  logic [3:0]          slot_row    [2][DEPTH];
-  logic [JOB_BITS-1:0] slot_wait   [2][DEPTH];
-  logic                slot_clear  [2][DEPTH];
-  logic [1:0]          head        [2];
-  logic [1:0]          tail        [2];
-  logic [1:0]          count       [2];
-
   logic [1:0]          push;
   logic [1:0]          pop;
-  logic [1:0]          count_next  [2];
   logic [1:0]          taking;
   logic [1:0]          room;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      push[p] = accept_valid & (accept_window[4] == 1'(p));
-      pop[p] = wr_valid[p] & wr_ready[p];
-      count_next[p] = count[p] + 2'(push[p]) - 2'(pop[p]);
-    end
-  end
+  for (genvar p = 0; p < 2; p++) begin : g_queue
+    logic [1:0]          head;
+    logic [1:0]          tail;
+    logic [1:0]          count;
+    logic [1:0]          count_next;
+    logic [DEPTH-1:0]    slot_clear;
+    logic [255:0]        slot_data   [DEPTH];
+    logic [3:0]          slot_window [DEPTH];
+    logic [3:0]          slot_row    [DEPTH];
 
-  // pipe outputs
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      wr_valid[p] = (count[p] != 2'd0) & slot_clear[p][0];
-      wr_window[p] = slot_window[p][0];
-      wr_row[p] = slot_row[p][0];
-      wr_data[p] = slot_data[p][0];
+    assign push[p] = accept_valid & (accept_window[4] == 1'(p));
+    assign pop[p] = wr_valid[p] & wr_ready[p];
+    assign count_next = count + 2'(push[p]) - 2'(pop[p]);
+
+    // pipe output
+    always_comb begin
+      wr_valid[p] = (count != 2'd0) & slot_clear[0];
+      wr_window[p] = slot_window[0];
+      wr_row[p] = slot_row[0];
+      wr_data[p] = slot_data[0];
       for (int i = 1; i < DEPTH; i++) begin
-        if (head[p] == 2'(i)) begin
-          wr_valid[p] = (count[p] != 2'd0) & slot_clear[p][i];
-          wr_window[p] = slot_window[p][i];
-          wr_row[p] = slot_row[p][i];
-          wr_data[p] = slot_data[p][i];
+        if (head == 2'(i)) begin
+          wr_valid[p] = (count != 2'd0) & slot_clear[i];
+          wr_window[p] = slot_window[i];
+          wr_row[p] = slot_row[i];
+          wr_data[p] = slot_data[i];
         end
       end
     end
-  end
 
-  // queue pointers
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+    // queue pointers
+    always_ff @(posedge clk) begin
       if (rst) begin
-        head[p] <= 2'd0;
-        tail[p] <= 2'd0;
-        count[p] <= 2'd0;
+        head <= 2'd0;
+        tail <= 2'd0;
+        count <= 2'd0;
       end else begin
-        count[p] <= count_next[p];
+        count <= count_next;
         if (push[p]) begin
-          tail[p] <= (tail[p] == 2'(DEPTH - 1)) ? 2'd0 : tail[p] + 2'd1;
+          tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
         end
         if (pop[p]) begin
-          head[p] <= (head[p] == 2'(DEPTH - 1)) ? 2'd0 : head[p] + 2'd1;
+          head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
         end
       end
     end
-  end
 
-  // queue slots
-  logic slot_retired [2][DEPTH];
+    // queue slots
+    for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+      logic [255:0]        data;
+      logic [3:0]          window;
+      logic [3:0]          row;
+      logic [JOB_BITS-1:0] wait_jobs;
+      logic                clear;
+      logic                retired;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_retired[p][i] = retire_valid[p] & (retire_window[p] == slot_window[p][i]);
-      end
-    end
-  end
+      assign retired = retire_valid[p] & (retire_window[p] == window);
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push[p] && (tail[p] == 2'(i))) begin
-          slot_data[p][i] <= accept_data;
-          slot_window[p][i] <= accept_window[3:0];
-          slot_row[p][i] <= accept_row;
-          slot_wait[p][i] <= row_tag;
-          slot_clear[p][i] <= (row_tag == '0);
+      always_ff @(posedge clk) begin
+        if (push[p] && (tail == 2'(i))) begin
+          data <= accept_data;
+          window <= accept_window[3:0];
+          row <= accept_row;
+          wait_jobs <= row_tag;
+          clear <= (row_tag == '0);
         end else begin
-          slot_wait[p][i] <= slot_wait[p][i] - JOB_BITS'(slot_retired[p][i]);
-          slot_clear[p][i] <= (slot_wait[p][i] == '0) | ((slot_wait[p][i] == JOB_BITS'(1)) & slot_retired[p][i]);
+          wait_jobs <= wait_jobs - JOB_BITS'(retired);
+          clear <= (wait_jobs == '0) | ((wait_jobs == JOB_BITS'(1)) & retired);
         end
       end
-    end
-  end
 
-  // Ready leaves room in every queue for the row in the acceptance register
-  // and for one more row of either pipe.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      taking[p] = pl_valid & pl_ready & (pl_window[4] == 1'(p));
-      room[p] = taking[p] ? (count_next[p] <= 2'd1) : (count_next[p] <= 2'd2);
+      assign slot_data[i] = data;
+      assign slot_window[i] = window;
+      assign slot_row[i] = row;
+      assign slot_clear[i] = clear;
     end
+
+    // Ready leaves room for the row in the acceptance register and for one
+    // more row of either pipe.
+    assign taking[p] = pl_valid & pl_ready & (pl_window[4] == 1'(p));
+    assign room[p] = taking[p] ? (count_next <= 2'd1) : (count_next <= 2'd2);
   end
 
   always_ff @(posedge clk) begin
