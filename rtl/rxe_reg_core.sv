@@ -38,6 +38,8 @@ module rxe_reg_core (
 
   // Counter reads need the select registered here, the counter output
   // register and one more cycle of margin before the read data is loaded.
+  // A bytecode write raised in START is taken by its pipe's next write bubble,
+  // which comes within two cycles, so it has always been taken by then.
   localparam logic [1:0] RUN_CYCLES = 2'd2;
 
   // After a core reset the unit takes no request for 32 cycles, which is
@@ -116,7 +118,7 @@ module rxe_reg_core (
   end
 
   always_ff @(posedge clk) begin
-    if ((state == RUN) && (delay == 2'd0) && ((bc_valid & ~bc_ready) == 2'b00)) begin
+    if ((state == RUN) && (delay == 2'd0)) begin
       read_data <= read_value;
     end
   end
@@ -162,13 +164,11 @@ module rxe_reg_core (
           torn <= torn | ~request;
           if (delay != 2'd0) begin
             delay <= delay - 2'd1;
-          end else if ((bc_valid & ~bc_ready) == 2'b00) begin
-            if (torn || !request) begin
-              state <= IDLE;
-            end else begin
-              state <= DONE;
-              done_level <= 1'b1;
-            end
+          end else if (torn || !request) begin
+            state <= IDLE;
+          end else begin
+            state <= DONE;
+            done_level <= 1'b1;
           end
         end
         DONE: begin
