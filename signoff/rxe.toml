@@ -67,11 +67,6 @@ what = "unread_input"
 names = ["jd_data[0]", "jd_data[1]", "jd_data[2]", "jd_data[3]", "jd_data[4]", "jd_data[5]", "jd_data[6]", "reg_addr[0]", "reg_addr[1]"]
 reason = "reserved descriptor bits and the byte offset within a 32-bit register, which the interface specification says are ignored"
 
-# Equivalence with the RTL
-[[retimed]]
-registers = ["u_pipe0.*", "u_pipe1.*", "u_loader.*", "u_dispatch.*", "u_counters.*"]
-reason = "synthesis rebuilds the next-state logic of these units with what their states can reach from reset, so their registers do not match the RTL one by one from arbitrary states. The layout netlist is proved equal to the RTL from reset by the project's equivalence check, and the RTL reader also names the dispatcher's per-slot row counts differently"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
