@@ -21,9 +21,11 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
 
 # Scan enable into the register port
-# scan_en is timed against clk, but chain 7's flops are clocked by reg_clk with 300 ps of hold
-# uncertainty, and no delay meets both. The hold check is cut on these paths alone: scan_en is
-# held constant in both sign-off modes and changes only between shift and capture at 10 ns.
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
+# Chain 7's flops are clocked by reg_clk, whose 300 ps of hold uncertainty asks for a delayed branch of
+# scan_en. At the core period that branch would miss setup, though scan_en only reaches these flops in
+# the shift mode, where both clocks run at 10 ns and the port takes 4 ns. With the 0.5 ns port delay
+# here, a bound of 6.5 ns leaves these paths the 5.7 ns that the shift mode gives them after the setup
+# uncertainty. Their hold check stays.
+set_max_delay 6500 -from [get_ports scan_en] -to [get_clocks reg_clk]
 
 source constraints/rxe_crossings.sdc

@@ -6,9 +6,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 source constraints/rxe_common.sdc
 
 # Mode pins
-# Shift holds scan_en and test_mode high. The reset synchronizers are then bypassed, so both reset
-# pins drive their resets directly and are timed as ordinary inputs.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high, so the reset synchronizers are bypassed and both reset pins drive their
+# resets directly as ordinary inputs. scan_en stays free and is timed from its port like the other
+# core inputs, which covers its buffer tree, the shift paths and the capture paths at the test clock.
 set_case_analysis 1 [get_ports test_mode]
 
 source /opt/signoff/sdc.tcl
