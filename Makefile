@@ -124,14 +124,26 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/rxe.odb FORCE
 $(BUILD)/route/rxe.odb: $(BUILD)/route/inputs.sha
 	$(call logged,IN_DB=$(BUILD)/cts/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/route.log flow/route.tcl,$(@D)/route.out)
 
+# ECO on the routed database: repair to the timing budget's margins on extracted wires, routed again
+.PHONY: eco
+eco: $(BUILD)/eco/rxe.odb
+
+$(BUILD)/eco/rxe.odb: private THREADS := 8
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/route/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+
+$(BUILD)/eco/rxe.odb: $(BUILD)/eco/inputs.sha
+	$(call logged,IN_DB=$(BUILD)/route/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/eco.log flow/eco.tcl,$(@D)/eco.out)
+
 # Fill, final database, netlists, parasitics and a picture
 final: $(BUILD)/final/rxe.odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/rxe.odb FORCE
-	$(call hash_inputs,$(BUILD)/route/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/eco/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
 
 $(BUILD)/final/rxe.odb: $(BUILD)/final/inputs.sha
-	$(call logged,IN_DB=$(BUILD)/route/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
+	$(call logged,IN_DB=$(BUILD)/eco/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
 	$(call logged,IN_DB=$@ SDC=$(SDC_FLOW) SPEF_SS=$(@D)/rxe_ss.spef SPEF_FF=$(@D)/rxe_ff.spef REPORT=$(@D)/clocks.rpt $(ROUTER) scripts/clock_report.tcl,$(@D)/clock_report.log)
 	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
 	$(call logged,DEF=$(@D)/rxe.def IMAGE=$(@D)/rxe.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(@D)/image.log)
@@ -211,7 +223,13 @@ floorplan-final: $(BUILD)/final/rxe.odb
 	$(call logged,DEF=$(BUILD)/final/rxe.def STAGE=final $(ROUTER) scripts/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
 	tail -n 1 $(BUILD)/final/check_floorplan.log
 
-own-final: scan-final xcheck-rtl xcheck-final floorplan-final
+# Scan enable tree and its slack in the shift mode
+.PHONY: scan-enable-final
+scan-enable-final: $(BUILD)/final/rxe.odb
+	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_SHIFT) SPEF_SS=$(BUILD)/final/rxe_ss.spef SPEF_FF=$(BUILD)/final/rxe_ff.spef REPORT=$(BUILD)/final/scan_enable.rpt $(ROUTER) scripts/scan_enable_report.tcl,$(BUILD)/final/scan_enable.log)
+	cat $(BUILD)/final/scan_enable.rpt
+
+own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed

@@ -57,16 +57,18 @@ note "global route        0 tracks of overflow, $edges gcell edges over the adju
 lap "global route"
 
 # Repair on global routes
-# Hold is mended here with a wider margin than after the tree, since extraction reads some paths a few ps
-# faster than the global routes. Only the ends under the margin get buffers, as the repair otherwise pads
-# ends that meet it too, some 1,300 buffers more.
+# Hold is mended here to the timing budget's margin and a few ps more, since extraction reads some paths
+# faster than the global routes, with delay cells allowed. Only the ends under the margin get cells, as the
+# repair otherwise pads ends that meet it too.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_utilization $post_cts(max_utilization)
 repair_timing -setup -setup_margin $route(setup_margin) -max_utilization $post_cts(max_utilization)
 set names [instance_names]
+unset_dont_use [get_lib_cells $post_cts(hold_cells)]
 repair_timing -hold -hold_margin $route(hold_margin) -max_utilization $post_cts(max_utilization) \
   -max_buffer_percent $post_cts(max_buffer_percent) -hold_missed_only
+set_dont_use [get_lib_cells $post_cts(hold_cells)]
 lassign [added_buffers $names] hold_buffers hold_buffers_at_macros
 detailed_placement
 check_placement

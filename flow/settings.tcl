@@ -164,9 +164,17 @@ set post_cts(max_utilization) 80
 set route(layer_adjustments) {M2-M3 0.3 M4-M7 0.2}
 set route(congestion_iterations) 100
 set route(setup_margin) 5
-set route(hold_margin) 10
+set route(hold_margin) 24
 set route(time_limit) 3600
 set route(extraction_rules) rcx_patterns.rules
+
+# ECO on the routed database
+# Hold is mended to the margin of the timing budget, beyond the clocks' hold uncertainty. The repair aims a
+# few ps higher, since its estimate of the new wires reads some paths slower than extraction does.
+set eco(setup_margin) 5
+set eco(hold_margin) 20
+set eco(hold_allowance) 4
+set eco(rounds) 3
 
 # Final stage
 # Each flavour needs fill of its own implant beside its cells.
