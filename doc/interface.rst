@@ -153,3 +153,15 @@ words are kept. A register port reset alone clears the register port's handshake
 and leaves the core running.
 
 In ``test_mode`` both synchronizers are bypassed, so the resets follow their pins.
+
+Access after a reset
+~~~~~~~~~~~~~~~~~~~~
+
+The host may start a register access at the first rising edge of ``reg_clk`` at
+which ``reg_rst_n`` is high, or at which ``rst_n`` is high after a core reset. With
+``clk`` at 800 MHz and ``reg_clk`` at 100 MHz, ``reg_ack`` rises within 12 rising
+edges of ``reg_clk`` after that edge, for ID and status as for core-side
+addresses. Most of that time is the reset synchronizer, the port's settling count
+of three edges, the core's hold of 32 ``clk`` cycles after its own reset, and the
+two synchronizers of the request and done levels. The settling count is not a
+latency that the host can rely on, only the bound is.

@@ -362,8 +362,10 @@ forwards nothing new until the core has finished it.
 The synchronized reset is ORed into the enable of every clock gate, so gated
 registers see it.
 
-Modes. ``func`` is normal operation. In ``shift`` ``scan_en`` and ``test_mode`` are
-1 and both clocks run at 10 ns. In ``test_mode`` the synchronized resets follow
+Modes. ``func`` is normal operation. In ``shift`` ``test_mode`` is 1 and both
+clocks run at 10 ns. ``scan_en`` is 1 while the chains shift and 0 for a capture,
+and the mode times it from its port with the same 4 ns budget as the other inputs,
+into both clocks' flops. In ``test_mode`` the synchronized resets follow
 their pins directly, and the SRAM chip enables are held off while ``scan_en`` is 1.
 Eight chains are stitched by location after placement: chain 7 holds the
 ``reg_clk`` domain and chains 0 to 6 the core, so no chain changes clock, and no
@@ -421,6 +423,15 @@ all ports        4.0 ns        4.0 ns         shift
 Each budget applies to its interface's ready signal in the other direction. Inputs
 are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. Synthesis maps to LVT.
 SLVT is used only where repair needs it, within 25% of the instances.
+
+Hold keeps a margin of 20 ps at both corners beyond the hold uncertainty of each
+clock (8 ps on ``clk``, 300 ps on ``reg_clk``). Extraction read hold at FF 3.6 ps
+below the global routes' estimate in this block's routing report, and flat timing
+at the level above reads hold inside a block 4 to 6 ps worse than the block alone.
+The margin covers both about twice over, which leaves room for the change in the
+wires that the last repair itself brings. The flow repairs hold to 24 ps on global
+routes, and an ECO stage on the routed and extracted database mends any end still
+under 20 ps, and any setup miss, before fill.
 
 Size and throughput
 -------------------
