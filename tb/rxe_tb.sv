@@ -25,13 +25,23 @@ module rxe_tb;
   end
 
   // The register clock starts at an odd phase so that its edges never meet the core clock's.
+  // A run may shift that phase by lengthening one low phase by reg_shift_ns.
+  real reg_shift_ns;
+
   initial begin
+    real half;
     reg_period_ns = 10.0;
     void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+    reg_shift_ns = 0;
     reg_clk = 0;
     #3.3;
     while (clocks_on) begin
-      #(reg_period_ns / 2.0);
+      half = reg_period_ns / 2.0;
+      if (reg_clk == 1'b0) begin
+        half += reg_shift_ns;
+        reg_shift_ns = 0;
+      end
+      #(half);
       reg_clk = ~reg_clk;
     end
   end
@@ -245,15 +255,31 @@ module rxe_tb;
     end
   end
 
+  // First reg_clk edges after a reset, and whether an access was presented there
+  longint reg_edges;
+  longint reg_rise_edge;
+  bit     reg_req_at_rise;
+  logic   core_pin_seen;
+  longint core_rise_reg_edge;
+  bit     reg_req_at_core_rise;
+
   // R7, C2: reg_ack low through a register port reset
   always @(posedge reg_clk) begin
     bit reg_forbid;
+    reg_edges++;
+    if (rst_n === 1'b1 && core_pin_seen === 1'b0) begin
+      core_rise_reg_edge = reg_edges;
+      reg_req_at_core_rise = (reg_req === 1'b1);
+    end
+    core_pin_seen = rst_n;
     if (reg_rst_n === 1'b0) begin
       reg_low_edges++;
       reg_high_edges = 0;
     end else begin
       if (reg_high_edges == 0) begin
         reg_low_at_rise = reg_low_edges;
+        reg_rise_edge = reg_edges;
+        reg_req_at_rise = (reg_req === 1'b1);
       end
       reg_low_edges = 0;
       if (reg_high_edges < 1000000) begin
@@ -355,6 +381,7 @@ module rxe_tb;
   bit          reg_busy;
   longint      reg_ack_time;
   realtime     reg_ack_realtime;
+  longint      reg_ack_edge;
   bit          host_request;
   bit          host_write;
   int          host_addr;
@@ -392,6 +419,7 @@ module rxe_tb;
         if (reg_ack === 1'b1) begin
           reg_ack_time = cycle;
           reg_ack_realtime = $realtime;
+          reg_ack_edge = reg_edges;
           host_rdata = reg_rdata;
           if (!host_write && $isunknown(host_rdata)) begin
             fail($sformatf("read of %h returns unknown bits %h", host_addr, host_rdata));
@@ -454,6 +482,28 @@ module rxe_tb;
     reg_read32(addr, data);
     if (data !== value) begin
       fail($sformatf("%s: read %h from %h, expected %h", what, data, addr, value));
+    end
+  endtask
+
+  // Access after a reset: reg_ack within 12 reg_clk edges of the first edge out of reset
+  localparam int ACCESS_BOUND = 12;
+
+  task automatic check_access_bound(string what, longint edges, bit presented, bit show = 1);
+    if (show) begin
+      $display("access bound, %s: reg_ack %0d reg_clk edges after the first edge", what, edges);
+    end
+    // The bound holds for clk at 800 MHz and reg_clk at 100 MHz only.
+    if (period_ns != 1.25 || reg_period_ns != 10.0) begin
+      $display("access bound, %s: not checked with clk at %0.3f ns and reg_clk at %0.3f ns",
+               what, period_ns, reg_period_ns);
+      return;
+    end
+    if (!presented) begin
+      fail($sformatf("access bound, %s: the access was not presented at the first edge", what));
+    end
+    if (edges > ACCESS_BOUND) begin
+      fail($sformatf("access bound, %s: reg_ack %0d reg_clk edges after the first edge, more than %0d",
+                     what, edges, ACCESS_BOUND));
     end
   endtask
 
@@ -1484,14 +1534,18 @@ module rxe_tb;
       wait_cycles(1500 + 97 * round);
     end
 
-    // C2: an access in the first cycle after the reset ends
+    // C2: an access in the first cycle after the reset ends. The pin rises early in a high
+    // phase of reg_clk, so the host's offer meets the first reg_clk edge with rst_n high.
     core_reset_enter();
     #200;
+    @(posedge reg_clk);
     core_reset_leave();
     scratch_done = 0;
     fork
       begin
         reg_write32(A_SCRATCH, 32'hC0FF_EE01);
+        check_access_bound("scratch write after a core reset", reg_ack_edge - core_rise_reg_edge,
+                           reg_req_at_core_rise);
         scratch_done = 1;
       end
     join_none
@@ -1510,6 +1564,15 @@ module rxe_tb;
     if (sb.done[tags[tags.size() - 1]].report[55:54] != 2'd0) begin
       fail("C2: job given at the end of the reset found no match");
     end
+
+    // C2: a read in the first cycle after the reset ends
+    core_reset_enter();
+    #200;
+    @(posedge reg_clk);
+    core_reset_leave();
+    reg_expect(A_SCRATCH, 0, "scratch read right after the core reset");
+    check_access_bound("scratch read after a core reset", reg_ack_edge - core_rise_reg_edge,
+                       reg_req_at_core_rise);
     start_traffic(8, 24);
     wait_cycles(2000);
     stop_traffic();
@@ -1712,9 +1775,160 @@ module rxe_tb;
       model.write_word(3, 450, new_word);
     end
     host_keeps_request = 0;
+
+    // Access at the first edge after a register port reset
+    reg_write32(A_SCRATCH, 32'h5CA7_0001);
+    reg_reset_pulse(6);
+    reg_expect(A_SCRATCH, 32'h5CA7_0001, "scratch read right after the register port reset");
+    check_access_bound("scratch read after a register port reset", reg_ack_edge - reg_rise_edge,
+                       reg_req_at_rise);
+    reg_reset_pulse(6);
+    reg_write32(A_SCRATCH, 32'h5CA7_0002);
+    check_access_bound("scratch write after a register port reset", reg_ack_edge - reg_rise_edge,
+                       reg_req_at_rise);
+    reg_expect(A_SCRATCH, 32'h5CA7_0002, "scratch written right after the register port reset");
+    reg_reset_pulse(6);
+    reg_expect(A_ID, ID_VALUE, "ID read right after the register port reset");
+    check_access_bound("ID read after a register port reset", reg_ack_edge - reg_rise_edge,
+                       reg_req_at_rise);
+
     stop_traffic();
     wait_idle("register port reset run");
+    cut_read_sweep();
     check_counters("register port reset run");
+  endtask
+
+  // Register port reset pin low for the given reg_clk edges. It rises after a rising edge, so
+  // that an access started now meets the first edge with the pin high.
+  task automatic reg_reset_pulse(int edges);
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (edges) @(posedge reg_clk);
+    #1;
+    reg_rst_n = 1;
+  endtask
+
+  // A read of one register cut by a register port reset that covers low_edges rising edges of
+  // reg_clk from the k-th after the request, then a read of another register offered at the
+  // first edge with the pin high. The host side is driven here directly, since the reset
+  // must fall at a chosen edge and the second request must follow at once.
+  task automatic cut_read(int k, int low_edges, int first_addr, logic [31:0] first_value,
+                           int second_addr, logic [31:0] second_value, output longint edges,
+                           output bit presented);
+    int waited;
+    while (reg_busy) @(negedge reg_clk);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    reg_write = 0;
+    reg_addr = 16'(first_addr);
+    reg_req = 1;
+    for (int e = 0; e < k; e++) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1 && reg_req === 1'b1) begin
+        if (reg_rdata !== first_value) begin
+          fail($sformatf("cut read k %0d: read %h from %h, expected %h", k, reg_rdata,
+                         first_addr, first_value));
+        end
+        reg_req = 0;
+      end
+    end
+
+    // Reset, then the second read
+    reg_rst_n = 0;
+    reg_req = 0;
+    repeat (low_edges) @(negedge reg_clk);
+    reg_rst_n = 1;
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("cut read k %0d: reg_ack %b as the reset pin rises", k, reg_ack));
+    end
+    reg_addr = 16'(second_addr);
+    reg_req = 1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 40) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    edges = reg_edges - reg_rise_edge;
+    presented = reg_req_at_rise;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("cut read k %0d: no reg_ack for the read of %h after the reset", k,
+                     second_addr));
+    end else if (reg_rdata !== second_value) begin
+      fail($sformatf("cut read k %0d: read %h from %h after the reset, expected %h (the cut read of %h gives %h)",
+                     k, reg_rdata, second_addr, second_value, first_addr, first_value));
+    end
+    reg_req = 0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 10) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("cut read k %0d: reg_ack stays high after the request to %h", k, second_addr));
+    end
+
+    // No late reg_ack from the cut read
+    repeat (4) begin
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("cut read k %0d: reg_ack %b without a request", k, reg_ack));
+      end
+      @(negedge reg_clk);
+    end
+    reg_busy = 0;
+  endtask
+
+  // Sweep of the reset edge over a read, in rounds that each move reg_clk by step_ns against
+  // clk. In test mode a reset can cover a single edge.
+  task automatic cut_read_rounds(bit test, int rounds, real step_ns, logic [31:0] scratch,
+                                  logic [31:0] rows);
+    @(negedge clk);
+    test_mode = test;
+    for (int round = 0; round < rounds; round++) begin
+      string counts;
+      counts = "";
+      for (int k = 0; k < 11; k++) begin
+        longint edges;
+        bit presented;
+        if ((k + round) % 2 == 0) begin
+          cut_read(k, test ? 1 : 4, A_SCRATCH, scratch, A_ROWS, rows, edges, presented);
+        end else begin
+          cut_read(k, test ? 1 : 4, A_ROWS, rows, A_SCRATCH, scratch, edges, presented);
+        end
+        counts = {counts, $sformatf(" %0d", edges)};
+        if (!test) begin
+          check_access_bound($sformatf("read after a reset %0d edges into a read", k), edges,
+                             presented, 0);
+        end
+      end
+      $display("cut reads, %s, clk %0.2f ns, reg_clk %0.2f ns later: reg_ack after%s edges",
+               test ? "test mode" : "functional mode", period_ns, step_ns * round, counts);
+      reg_shift_ns = step_ns;
+      repeat (2) @(negedge reg_clk);
+    end
+    @(negedge clk);
+    test_mode = 0;
+  endtask
+
+  task automatic cut_read_sweep();
+    logic [31:0] scratch;
+    logic [31:0] rows;
+    real period;
+    scratch = 32'h5EED_0001;
+    reg_write32(A_SCRATCH, scratch);
+    rows = 32'(sb.rows);
+    cut_read_rounds(1, 5, 0.25, scratch, rows);
+
+    // Test mode with clk at the shift rate of 10 ns. The core then takes longer than a reg_clk
+    // cycle to drop its done level once the request level falls, which the port's settling
+    // count must cover.
+    period = period_ns;
+    @(negedge clk);
+    period_ns = 10.0;
+    cut_read_rounds(1, 8, 1.25, scratch, rows);
+    @(negedge clk);
+    period_ns = period;
+
+    cut_read_rounds(0, 5, 0.25, scratch, rows);
   endtask
 
   initial begin
@@ -1770,6 +1984,13 @@ module rxe_tb;
     host_keeps_request = 0;
     reg_ack_time = 0;
     reg_ack_realtime = 0;
+    reg_ack_edge = 0;
+    reg_edges = 0;
+    reg_rise_edge = 0;
+    reg_req_at_rise = 0;
+    core_pin_seen = 1'bx;
+    core_rise_reg_edge = 0;
+    reg_req_at_core_rise = 0;
     traffic_on = 0;
     traffic_running = 0;
     seed = 1;
