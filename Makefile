@@ -164,10 +164,10 @@ $(BUILD)/final/rxe.gds: $(BUILD)/gds/inputs.sha
 
 # Abstract and timing views, each corner in a session of its own. The views' constraints are the
 # functional ones without the input driving cell, which the level above supplies.
-views: $(BUILD)/views/rxe_ss.lib $(BUILD)/views/rxe_ff.lib
+views: $(BUILD)/views/rxe_ss.lib $(BUILD)/views/rxe_tt.lib $(BUILD)/views/rxe_ff.lib
 
 $(BUILD)/views/inputs.sha: $(BUILD)/final/rxe.odb FORCE
-	$(call hash_inputs,$(BUILD)/final/rxe.def $(BUILD)/final/rxe_ss.spef $(BUILD)/final/rxe_ff.spef $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+	$(call hash_inputs,$(BUILD)/final/rxe.def $(BUILD)/final/rxe_ss.spef $(BUILD)/final/rxe_tt.spef $(BUILD)/final/rxe_ff.spef $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
 
 $(BUILD)/views/rxe_func.sdc: $(BUILD)/views/inputs.sha
 	sed '/set_driving_cell/d' constraints/rxe_common.sdc > $(@D)/rxe_common.sdc
@@ -176,6 +176,9 @@ $(BUILD)/views/rxe_func.sdc: $(BUILD)/views/inputs.sha
 
 $(BUILD)/views/rxe_ss.lib: $(BUILD)/views/rxe_func.sdc
 	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_ss.spef CORNER=ss ABSTRACT=1 OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_ss.log flow/views.tcl,$(@D)/views_ss.out)
+
+$(BUILD)/views/rxe_tt.lib: $(BUILD)/views/rxe_func.sdc
+	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_tt.spef CORNER=tt OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_tt.log flow/views.tcl,$(@D)/views_tt.out)
 
 $(BUILD)/views/rxe_ff.lib: $(BUILD)/views/rxe_func.sdc
 	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_ff.spef CORNER=ff OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_ff.log flow/views.tcl,$(@D)/views_ff.out)

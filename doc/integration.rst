@@ -19,10 +19,11 @@ GDS                  ``build/rxe/final/rxe.gds``         standard cells merged; 
 abstract             ``build/rxe/views/rxe.lef``         pins, obstructions up to M7, supply
                                                          pins on M9
 timing, slow         ``build/rxe/views/rxe_ss.lib``      SS, 0.63 V, 100 C
+timing, typical      ``build/rxe/views/rxe_tt.lib``      TT
 timing, fast         ``build/rxe/views/rxe_ff.lib``      FF
 netlist              ``build/rxe/final/rxe.v``           with ``rxe_power.v`` for supplies
-parasitics           ``build/rxe/final/rxe_ss.spef``,    one file a corner
-                     ``rxe_ff.spef``
+parasitics           ``build/rxe/final/rxe_ss.spef``,    one file a corner, all from the kit's
+                     ``rxe_tt.spef``, ``rxe_ff.spef``    single set of extraction rules
 constraints          ``constraints/rxe_func.sdc``,       by mode; the views use the functional
                      ``constraints/rxe_shift.sdc``       file without the input driving cell
 ==================== =================================== =====================================

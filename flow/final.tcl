@@ -1,6 +1,6 @@
 # rxe final stage: fill, final database, netlists and parasitics
 # Environment: IN_DB (routed database), SDC, PLATFORM_DIR, OUT_DIR, THREADS (default 4). Writes rxe.odb,
-# rxe.def, rxe.v, rxe_power.v, rxe_ss.spef, rxe_ff.spef and final.rpt into OUT_DIR.
+# rxe.def, rxe.v, rxe_power.v, rxe_ss.spef, rxe_tt.spef, rxe_ff.spef and final.rpt into OUT_DIR.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -73,8 +73,9 @@ write_verilog -include_pwr_gnd $out_dir/rxe_power.v
 lap "database and netlists"
 
 # Parasitics by corner
-# The platform's extraction rules hold a single model, which both corners take.
-foreach corner {ss ff} {
+# The platform's extraction rules hold a single model, which every corner takes. The typical corner's
+# file serves its timing view only.
+foreach corner {ss tt ff} {
   define_process_corner -ext_model_index $final(rcx_model,$corner) $corner
   extract_parasitics -ext_model_file $platform_dir/$route(extraction_rules)
   write_spef $out_dir/rxe_$corner.spef

@@ -35,6 +35,7 @@ set liberty_files {
   asap7sc7p5t_SEQ_@vt_@corner_nldm_220123.lib
 }
 set corner_name(ss) SS
+set corner_name(tt) TT
 set corner_name(ff) FF
 
 # Routing layers
@@ -180,5 +181,6 @@ set eco(rounds) 3
 # Each flavour needs fill of its own implant beside its cells.
 set final(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set final(rcx_model,ss) 0
+set final(rcx_model,tt) 0
 set final(rcx_model,ff) 0
 set final(image_width) 1400

@@ -1,6 +1,6 @@
 # Views of rxe for the level above, one corner a session
 # Environment: IN_DB (final database), SDC (functional constraints without driving cells), SPEF (the
-# corner's parasitics), CORNER (ss or ff), PLATFORM_DIR, OUT_DIR, THREADS (default 4), ABSTRACT (1 to write
+# corner's parasitics), CORNER (ss, tt or ff), PLATFORM_DIR, OUT_DIR, THREADS (default 4), ABSTRACT (1 to write
 # the LEF abstract too). Writes rxe_CORNER.lib and, with ABSTRACT, rxe.lef into OUT_DIR.
 
 set flow_dir [file dirname [file normalize [info script]]]
