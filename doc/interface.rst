@@ -147,6 +147,12 @@ them enters reset one edge later. Transfers at the edges before that are accepte
 and then dropped with the rest of the core's work. After the pin rises, the logic
 leaves reset at the third edge at the latest and the port flops one edge later.
 
+Outside ``test_mode`` each reset pin must stay low for at least four rising edges
+of its clock, so that the port flops and the logic behind them are both in reset
+before the pin rises. A shorter pulse may reach only part of the domain: a
+register port reset of one or two edges can let an access that it cut short
+answer the host's next access.
+
 A core reset alone drops every queued row, queued job, running thread and waiting
 report, without reports, and clears the counters and the scratch register. Program
 words are kept. A register port reset alone clears the register port's handshake
