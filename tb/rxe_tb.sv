@@ -905,7 +905,65 @@ module rxe_tb;
       fail("C3: no row and job were accepted in the same cycle");
     end
 
+    held_row_rounds();
     check_counters("review");
+  endtask
+
+  // R2: a row held by a running job, then a job behind the row. The job spins through its
+  // whole budget, so a job that ignored its row count would report on the old row long before
+  // the new one is written. Each round pushes two jobs into each pipe's queue, so over three
+  // rounds the waiting job takes every slot.
+  task automatic held_row_rounds();
+    int windows [2];
+    int spin [2];
+    int late [2];
+    windows = '{12, 28};
+    load_program(322, '{ins(OP_PLUSX, ""), ins(OP_E_REP, "", -1)});
+    load_program(324, '{match("NEW", 52)});
+    sb.push_window_text(windows[0], "");
+    sb.push_window_text(windows[1], "");
+    wait_idle("held row setup");
+
+    for (int round = 0; round < 6; round++) begin
+      int place;
+      place = 3 + 5 * round;
+      foreach (windows[p]) begin
+        spin[p] = sb.push_job(windows[p], 322, 0, 512, 400);
+      end
+      while (sb.job_queue.size() > 0 || jd_valid === 1'b1) @(negedge clk);
+
+      // New row 0 and the job that must see it
+      foreach (windows[p]) begin
+        sb.push_row(windows[p], 0, row_from_text({dots(place), "NEW"}, 0));
+      end
+      foreach (windows[p]) begin
+        late[p] = sb.push_job(windows[p], 324, 0, 32, 100);
+      end
+      while (sb.job_queue.size() > 0 || jd_valid === 1'b1) @(negedge clk);
+      foreach (windows[p]) begin
+        if (sb.done.exists(spin[p])) begin
+          fail($sformatf("held row round %0d: the spinning job on window %0d ended before the late job came",
+                         round, windows[p]));
+        end
+      end
+      wait_idle("held row");
+
+      // Checks
+      foreach (windows[p]) begin
+        logic [63:0] word;
+        word = sb.done[late[p]].report;
+        if (word[55:54] != 2'd0 || word[39:31] != place) begin
+          fail($sformatf("held row round %0d: job behind the row on window %0d saw old data: %s",
+                         round, windows[p], report_text(word)));
+        end
+        if (sb.done[spin[p]].report[55:54] != 2'd3) begin
+          fail($sformatf("held row round %0d: spinning job on window %0d ends %s", round,
+                         windows[p], report_text(sb.done[spin[p]].report)));
+        end
+      end
+    end
+    $display("held row: 6 rounds on windows %0d and %0d, late job start %0d in the last",
+             windows[0], windows[1], sb.done[late[0]].report[39:31]);
   endtask
 
   // Limits: stack, budget, lengths, the last rows and the end of the data
