@@ -382,9 +382,9 @@ scan pins on the west edge. Signals route on M1 to M7 and power on M8 and M9.
 
 The core height is set by the tallest macro (the 256x128 is 16.72 x 84 um), its
 halo and a strip of rows along the north edge, so it lands near 92 um. The width
-then follows from the cell area at 52% utilization, and the ratio must lie between
-3.5 and 4.5 to 1. With the measured cell area of the first synthesis, the core is
-recorded in the run records and the README.
+followed from the cell area at 52% utilization at RTL freeze, with a ratio between
+3.5 and 4.5 to 1, and has stayed at that value since: the outline is frozen at a
+core of 367.20 x 92.34 um and a die of 371.52 x 96.66 um.
 
 From west to east: the register port and reset strip (at least 16 um), pipe 0's
 bytecode column, pipe 0's logic, pipe 0's stack macro, pipe 0's payload banks around

@@ -77,7 +77,7 @@ proc eco_round {round} {
   repair_design -max_utilization $::post_cts(max_utilization)
   repair_timing -setup -setup_margin $::eco(setup_margin) -max_utilization $::post_cts(max_utilization)
   unset_dont_use [get_lib_cells $::post_cts(hold_cells)]
-  repair_timing -hold -hold_margin [expr {$::eco(hold_margin) + $::eco(hold_allowance)}] \
+  repair_timing -hold -hold_margin $::eco(hold_target) \
     -max_utilization $::post_cts(max_utilization) -max_buffer_percent $::post_cts(max_buffer_percent) -hold_missed_only
   set_dont_use [get_lib_cells $::post_cts(hold_cells)]
 
@@ -140,6 +140,9 @@ proc eco_round {round} {
 }
 
 # Rounds until the margins are met
+# The stage reads hold a few ps higher than sign-off does, so a round is due until its own reading
+# reaches the margin and that allowance.
+set eco(hold_target) [expr {$eco(hold_margin) + $eco(hold_allowance)}]
 read_extracted $out_dir/routed.spef
 note ""
 note "timing on the routed database"
@@ -154,7 +157,7 @@ while {$rounds < $eco(rounds)} {
   set hold [worst_slack min]
   set setup [worst_slack max]
   note [format "before round %d       hold %.1f ps, setup %.1f ps" [expr {$rounds + 1}] $hold $setup]
-  if {$hold >= $eco(hold_margin) && $setup >= 0} break
+  if {$hold >= $eco(hold_target) && $setup >= 0} break
   incr rounds
   eco_round $rounds
   read_extracted $out_dir/eco_$rounds.spef

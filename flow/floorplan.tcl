@@ -71,15 +71,20 @@ set site_width [to_microns [$site getWidth]]
 set core_rows [expr {int(ceil(($column_height + $floorplan(halo) + $floorplan(north_strip)) / $row_height - 1e-6))}]
 set core_height [expr {$core_rows * $row_height}]
 
-# Core width from the utilization
+# Core width
+# The width that the utilization asks for is reported, but the core keeps the width frozen with the RTL.
 # Taps alternate between rows, one every two tap distances in a row, with one at each end.
 set tap_area [master_area [$db findMaster $tap_master]]
 set step [expr {8 * $site_width}]
 set tap_estimate 0.0
 for {set round 0} {$round < 3} {incr round} {
-  set core_width [expr {($sized_area + $tap_estimate + $macro_area) / $floorplan(utilization) / $core_height}]
-  set core_width [expr {round($core_width / $step) * $step}]
-  set tap_estimate [expr {$core_rows * (ceil($core_width / (2.0 * $floorplan(tap_distance))) + 2) * $tap_area}]
+  set sized_width [expr {($sized_area + $tap_estimate + $macro_area) / $floorplan(utilization) / $core_height}]
+  set sized_width [expr {round($sized_width / $step) * $step}]
+  set tap_estimate [expr {$core_rows * (ceil($sized_width / (2.0 * $floorplan(tap_distance))) + 2) * $tap_area}]
+}
+set core_width $floorplan(core_width)
+if {abs($core_width / $step - round($core_width / $step)) > 1e-6} {
+  error "frozen core width $core_width um is not a whole number of $step um steps"
 }
 set ratio [expr {$core_width / $core_height}]
 if {$ratio < $floorplan(ratio_min) || $ratio > $floorplan(ratio_max)} {
@@ -246,6 +251,7 @@ note "named cell area     west [format %.1f $region_area(west)], pipes [format %
 note "die                 [format %.3f $die_width] x [format %.3f $die_height] um, [format %.1f [expr {$die_width * $die_height}]] um2, ratio [format %.2f [expr {$die_width / $die_height}]]"
 note "core                [format %.3f $core_width] x [format %.3f $core_height] um, [format %.1f $core_area] um2, ratio [format %.2f $ratio]"
 note "core rows           $core_rows"
+note "width at the target [format %.3f $sized_width] um"
 note "utilization         [format %.1f [expr {100 * $utilization}]] % (target [format %.0f [expr {100 * $floorplan(utilization)}]] %)"
 note ""
 note "columns (um)        west strip $floorplan(west_strip), pipe logic [format %.3f $logic_width], payload channel [format %.3f $channel_width], middle [format %.3f $middle_width]"

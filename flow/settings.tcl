@@ -51,6 +51,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
 
 # Floorplan
 set floorplan(utilization) 0.52
+# The core width is frozen with the RTL, at the width that 52% gave for the netlist of that day.
+set floorplan(core_width) 367.20
 set floorplan(ratio_min) 3.5
 set floorplan(ratio_max) 4.5
 set floorplan(height_min) 88.0
@@ -170,8 +172,8 @@ set route(time_limit) 3600
 set route(extraction_rules) rcx_patterns.rules
 
 # ECO on the routed database
-# Hold is mended to the margin of the timing budget, beyond the clocks' hold uncertainty. The repair aims a
-# few ps higher, since its estimate of the new wires reads some paths slower than extraction does.
+# Hold is mended to the margin of the timing budget, beyond the clocks' hold uncertainty, and an allowance
+# more: the stage's own extraction read the worst hold end 3.4 ps higher than sign-off did.
 set eco(setup_margin) 5
 set eco(hold_margin) 20
 set eco(hold_allowance) 4
