@@ -43,7 +43,7 @@ while {[llength $level_nets]} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
         dict incr masters $master
         set out [$inst findITerm Y]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
