@@ -59,7 +59,8 @@ above balances its clock to that arrival, which the clock report gives per corne
 The SRAM clock pins lead the register tree inside the block for the macros' input
 hold; the level above sees only the block's clock ports.
 
-Each reset pin is synchronized in its own domain, on assertion and on release. A
+Each reset pin is synchronized in its own domain, on assertion and on release,
+and must stay low for at least four rising edges of its clock outside test mode. A
 core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls
 and drops all work in flight. The register port stays usable for its ID and
 status registers during a core reset.
@@ -67,8 +68,18 @@ status registers during a core reset.
 Scan
 ----
 
-In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
+In shift mode ``test_mode`` is 1 and both clocks run at 10 ns. ``scan_en`` is 1
+while the chains shift and 0 for a capture, and is timed from its port with a
+4 ns budget into both clocks' flops, so the level above drives it like any other
+input of that mode.
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 clocked by ``clk`` and chain 7 by ``reg_clk``. Every scan flop has only an
 inverting output, so data inverts at each stage; the chain file
 ``build/rxe/place/scan_chains.txt`` lists each chain's flops in order.
+
+Timing margins
+--------------
+
+Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
+the few picoseconds that flat timing at the level above reads worse than the block
+alone. The views carry no hold margin of their own.

@@ -62,3 +62,18 @@ The check after placement failed on a constraint name that matches nothing, on a
 missing reset input delay (two unconstrained endpoints), on a macro moved onto
 another, and on 16 supply pins left on no net by the scan output buffers. The last
 was a real fault of the flow, mended by a ``global_connect`` after placement repair.
+
+Scan enable report
+------------------
+
+The report on the final layout with the functional constraints, which hold
+``scan_en`` at 0, found the tree but no timed path from ``scan_en``, printed ``no
+path`` for each clock and corner and ended with ``a scan enable path is missing or
+fails`` and exit 1.
+
+ECO stage
+---------
+
+The ECO script run from a copy of the flow folder with a hold margin of 30 ps and
+no rounds allowed ended with ``after 0 rounds hold is 20.3 ps against a margin of
+30.0 ps`` and exit 1.
