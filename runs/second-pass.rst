@@ -12,6 +12,13 @@ simulation (8 chains), the four-state checks on the RTL and the final netlist,
 the floorplan and memory-map check and the scan enable report passed after it.
 The sign-off run took 28 minutes.
 
+A clean clone of commit 35c4229 (this record's first commit, the same flow with
+only the scan enable report and documents changed) rebuilt every stage from the
+platform copy with an empty HOME and repeated ``make signoff
+SIGNOFF_FLAGS=--record``. Its final DEF and runs/signoff.csv were identical to
+these, its verdict was SIGNOFF PASS with the lock check not applicable (the clone
+had no lock to compare with), and the own checks passed.
+
 ======================== ================== ==================
 figure                   86d3dcf            8c9396b
 ======================== ================== ==================
