@@ -261,7 +261,41 @@ signoff: views $(BUILD)/final/rxe.gds equiv-synth equiv-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-final || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Hand-off set for chip integration, from the build in place. The manifest names the commit, the verdict of
+# the last sign-off run in build/signoff and a checksum of every file.
+HANDOFF := build/handoff
+HANDOFF_FILES := rxe.gds rxe.lef rxe.v rxe_power.v rxe_ss.spef rxe_tt.spef rxe_ff.spef rxe_ss.lib rxe_tt.lib \
+                 rxe_ff.lib rxe_func.sdc rxe_shift.sdc scan_chains.txt memory_map.csv
+
+.PHONY: handoff
+handoff: views $(BUILD)/final/rxe.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	cp $(BUILD)/final/rxe.gds $(BUILD)/final/rxe.v $(BUILD)/final/rxe_power.v $(HANDOFF)/
+	cp $(BUILD)/final/rxe_ss.spef $(BUILD)/final/rxe_tt.spef $(BUILD)/final/rxe_ff.spef $(HANDOFF)/
+	cp $(BUILD)/views/rxe.lef $(BUILD)/views/rxe_ss.lib $(BUILD)/views/rxe_tt.lib $(BUILD)/views/rxe_ff.lib $(HANDOFF)/
+	cp $(BUILD)/place/scan_chains.txt $(HANDOFF)/
+	sed '/set_driving_cell/d' constraints/rxe_common.sdc > $(HANDOFF)/work/rxe_common.sdc
+	for mode in func shift; do \
+	    sed 's|^source constraints/rxe_common.sdc$$|source $(HANDOFF)/work/rxe_common.sdc|' constraints/rxe_$$mode.sdc \
+	        > $(HANDOFF)/work/rxe_$$mode.sdc || exit 1; \
+	    IN_DB=$(BUILD)/final/rxe.odb SDC=$(HANDOFF)/work/rxe_$$mode.sdc SPEF=$(BUILD)/final/rxe_ss.spef \
+	        OUT=$(HANDOFF)/rxe_$$mode.sdc $(ROUTER) scripts/handoff_sdc.tcl > $(HANDOFF)/work/sdc_$$mode.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF)/work/sdc_$$mode.log; exit 1; }; \
+	done
+	$(call logged,DEF=$(BUILD)/final/rxe.def README=README.rst OUT=$(HANDOFF)/memory_map.csv $(ROUTER) scripts/memory_map.tcl,$(HANDOFF)/work/memory_map.log)
+	tail -n 1 $(HANDOFF)/work/memory_map.log
+	rm -rf $(HANDOFF)/work
+	{ echo "rxe hand-off set"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
+	  echo "sign-off $$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' build/signoff/report.json 2>/dev/null | head -n 1 || true) (build/signoff/report.json)"; \
+	  echo ""; \
+	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $(HANDOFF)/MANIFEST
+	! grep -q '^sign-off  ' $(HANDOFF)/MANIFEST || { echo "no sign-off verdict in build/signoff/report.json" >&2; exit 1; }
+	cat $(HANDOFF)/MANIFEST
 
 # Commands of the machine that the build needs
 .PHONY: tools-present

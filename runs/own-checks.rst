@@ -77,3 +77,16 @@ ECO stage
 The ECO script run from a copy of the flow folder with a hold margin of 30 ps and
 no rounds allowed ended with ``after 0 rounds hold is 20.3 ps against a margin of
 30.0 ps`` and exit 1.
+
+Hand-off memory map
+-------------------
+
+A copy of the README whose memory map table gives bank 0 of the bytecode as
+``words 0 to 127`` made scripts/memory_map.tcl print ``the README's table differs
+from the layout`` with both lists, and exit 1.
+
+Hand-off constraints
+--------------------
+
+scripts/handoff_sdc.tcl given the functional constraints with their input driving
+cell still in them stopped with ``holds set_driving_cell`` and exit 1.
