@@ -12,6 +12,12 @@ source constraints/rxe_common.sdc
 source constraints/rxe_ports.sdc
 set_false_path -from [get_ports test_mode]
 
+# Output loads
+# Hold at the outputs is repaired against a single gate input of the level above, since a lighter load
+# than the 10 fF of the budgets makes the last stage faster: reg_rdata read 33 ps less hold at FF with a
+# flop's 0.55 fF on the pin. Setup keeps the 10 fF.
+set_load -min 0.5 [all_outputs]
+
 # Reset pins
 # In test mode the pins drive the resets directly, so layout times them as ordinary inputs with
 # their hold checks. The functional mode's bound on each pin is then met with room to spare.
