@@ -226,13 +226,25 @@ floorplan-final: $(BUILD)/final/rxe.odb
 	$(call logged,DEF=$(BUILD)/final/rxe.def STAGE=final $(ROUTER) scripts/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
 	tail -n 1 $(BUILD)/final/check_floorplan.log
 
+# Timing across the block's boundary: a small top timed through the timing view and flat, at SS and FF
+.PHONY: boundary-final
+boundary-final: views
+	mkdir -p $(BUILD)/boundary
+	for corner in ss ff; do \
+	    CORNER=$$corner VIEW=$(BUILD)/views/rxe_$$corner.lib NETLIST=$(BUILD)/final/rxe.v \
+	        SPEF=$(BUILD)/final/rxe_$$corner.spef REPORT=$(BUILD)/boundary/$$corner.rpt \
+	        $(ROUTER) scripts/boundary_check.tcl > $(BUILD)/boundary/$$corner.log 2>&1 \
+	        || { tail -n 30 $(BUILD)/boundary/$$corner.log; echo "failed: see $(BUILD)/boundary/$$corner.log"; exit 1; }; \
+	    tail -n 1 $(BUILD)/boundary/$$corner.log; \
+	done
+
 # Scan enable tree and its slack in the shift mode
 .PHONY: scan-enable-final
 scan-enable-final: $(BUILD)/final/rxe.odb
 	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_SHIFT) SPEF_SS=$(BUILD)/final/rxe_ss.spef SPEF_FF=$(BUILD)/final/rxe_ff.spef REPORT=$(BUILD)/final/scan_enable.rpt $(ROUTER) scripts/scan_enable_report.tcl,$(BUILD)/final/scan_enable.log)
 	cat $(BUILD)/final/scan_enable.rpt
 
-own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final
+own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed
