@@ -2,84 +2,152 @@ rxe integration notes
 =====================
 
 rxe is handed to chip integration as one hard block. This note says what comes
-with it and what the level above must provide. Ports and registers are in the
-interface specification, and the block's plan is in the specification.
+with it, how each file was made, and what the level above must provide. Ports and
+registers are in the interface specification, and the block's plan is in the
+specification. The figures below come from the release build that the README
+names.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-``make signoff`` builds every view from a clean checkout. Nothing below is
-committed; each file lies in the build folder.
+``make handoff``, which ``make signoff`` also runs, gathers the set into
+``build/handoff`` from one build. Nothing in it is committed.
 
-==================== =================================== =====================================
-view                 file                                note
-==================== =================================== =====================================
-GDS                  ``build/rxe/final/rxe.gds``         standard cells merged; the ten SRAM
-                                                         macros stay as references
-abstract             ``build/rxe/views/rxe.lef``         pins, obstructions up to M7, supply
-                                                         pins on M9
-timing, slow         ``build/rxe/views/rxe_ss.lib``      SS, 0.63 V, 100 C
-timing, typical      ``build/rxe/views/rxe_tt.lib``      TT
-timing, fast         ``build/rxe/views/rxe_ff.lib``      FF
-netlist              ``build/rxe/final/rxe.v``           with ``rxe_power.v`` for supplies
-parasitics           ``build/rxe/final/rxe_ss.spef``,    one file a corner, all from the kit's
-                     ``rxe_tt.spef``, ``rxe_ff.spef``    single set of extraction rules
-constraints          ``constraints/rxe_func.sdc``,       by mode; the views use the functional
-                     ``constraints/rxe_shift.sdc``       file without the input driving cell
-==================== =================================== =====================================
+===================== ================================================================
+file                  contents and how it was made
+===================== ================================================================
+``rxe.gds``           the final layout with the standard cells' layout merged in by
+                      KLayout; the ten SRAM macros stay as references
+``rxe.lef``           abstract from the final database: pins, obstructions up to M7,
+                      supply pins on M9
+``rxe.v``             netlist of the final database, without supply pins
+``rxe_power.v``       the same with VDD and VSS on every cell
+``rxe_ss.spef``,      parasitics extracted from the final database with the kit's
+``rxe_tt.spef``,      single set of rules, so the three files are equal
+``rxe_ff.spef``
+``rxe_ss.lib``,       timing views, each written in a session with only its own corner
+``rxe_tt.lib``,       loaded, from the functional constraints without a driving cell
+``rxe_ff.lib``
+``rxe_func.sdc``,     constraints of each mode written out in full from the final
+``rxe_shift.sdc``     database: no sourced file, no driving cell, port budgets against
+                      the clock pin of the register nearest the mean clock arrival at SS
+``scan_chains.txt``   each chain's flops in shift order, from ``scan_in[i]`` to
+                      ``scan_out[i]``
+``memory_map.csv``    each logical memory's macros with instance, macro, placed
+                      location, orientation and word or byte range, written from the
+                      final layout and checked against the README's table
+``MANIFEST``          the commit, the verdict of the build's sign-off run and a
+                      SHA-256 of every file above
+===================== ================================================================
 
-Each timing view is written in a session with only its own corner loaded, so the
-fast view holds fast delays. The views are built from constraints without
-``set_driving_cell``, which the level above supplies.
+The timing views are written without ``set_driving_cell``, since the level above
+supplies the real drivers. They carry no margin of their own.
 
 Placement and pins
 ------------------
 
-The block is about 4:1. Its long north edge faces the packet buffer and carries
-``clk``, ``rst_n``, the ``pl_`` and the ``jd_`` ports over the centre. The south
-edge faces the rule-action block and carries the ``mr_`` ports over the centre.
-The west edge carries the register port, ``test_mode`` and the scan ports. The
-block uses M1 to M7 for signals and M8 and M9 for its grid. The level above may
+The die is 371.52 x 96.66 um. Its long north edge faces the packet buffer and
+carries ``clk``, ``rst_n``, the ``pl_`` and the ``jd_`` ports over the centre. The
+south edge faces the rule-action block and carries the ``mr_`` ports over the
+centre. The west edge carries the register port, ``test_mode`` and the scan ports.
+The block uses M1 to M7 for signals and M8 and M9 for its grid. The level above may
 route over it on M8 and M9 only where its own straps allow.
 
 Power
 -----
 
-VDD and VSS enter on M9 straps across the whole block. The static drop limit of
-3% per rail covers this block alone; a level above that adds its own drop must
-share the limit out between the levels, since the drops add. The SRAMs are
-counted at 1.5 mW for each 256x64 and 2.5 mW for each 256x128.
+VDD and VSS enter on M9 straps across the whole block, 17 pin shapes each. The
+static drop of the sustained workload is 0.46% on VDD and 0.53% on VSS at TT with
+ideal supplies on those pins, against a limit of 3% per rail. The limit covers the
+block alone: a level above that adds its own drop must share the 3% out between
+the levels, since the drops add. The workload draws 54.6 mW at TT, of which the
+SRAMs take 42.1 mW at their stated 1.5 mW for each 256x64 and 2.5 mW for each
+256x128.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` runs at 800 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other.
-The block's port budgets count from the mean clock arrival inside it, so the level
-above balances its clock to that arrival, which the clock report gives per corner.
-The SRAM clock pins lead the register tree inside the block for the macros' input
-hold; the level above sees only the block's clock ports.
+Every port budget counts from the mean clock arrival at the block's registers, so
+the level above balances its clock to that arrival at each corner:
+
+=================================== ========= ========= =========
+figure                              SS        TT        FF
+=================================== ========= ========= =========
+``clk`` port to mean register       333.9 ps  249.8 ps  203.3 ps
+``reg_clk`` port to mean register   66.2 ps   49.1 ps   40.0 ps
+``clk`` port registers, widest      9.1 ps    7.6 ps    8.2 ps
+spread from that mean
+``reg_clk`` port registers, widest  2.1 ps    2.1 ps    2.1 ps
+spread from that mean
+=================================== ========= ========= =========
+
+The SRAM clock pins lead the register tree inside the block, by at least 79 ps at
+FF, for the macros' input hold. The level above sees only the block's clock ports.
+
+Port margins
+------------
+
+Worst slack at the block's ports in the functional mode, inside the budgets of the
+specification's timing budget (setup at SS, hold at FF, both with the clocks'
+uncertainty already taken):
+
+=============== ============== ============== =============== ===============
+interface       input setup    input hold     output setup    output hold
+=============== ============== ============== =============== ===============
+``pl_``         +432.3 ps      +23.4 ps       +579.3 ps       +49.6 ps
+``jd_``         +364.7 ps      +24.7 ps       +515.4 ps       +52.7 ps
+``mr_``         +169.2 ps      +33.6 ps       +466.2 ps       +44.8 ps
+``reg_``        +349.3 ps      +32.9 ps       +4,733.1 ps     +24.4 ps
+=============== ============== ============== =============== ===============
+
+Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
+the few picoseconds that flat timing at the level above reads worse than the block
+alone.
+
+Resets
+------
 
 Each reset pin is synchronized in its own domain, on assertion and on release,
-and must stay low for at least four rising edges of its clock outside test mode. A
-core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls
-and drops all work in flight. The register port stays usable for its ID and
-status registers during a core reset.
+and must stay low for at least four rising edges of its clock outside test mode.
+At a core reset ``pl_ready``, ``jd_ready`` and ``mr_valid`` go low by the third
+rising edge of ``clk`` after ``rst_n`` falls, and all work in flight is dropped
+without reports; the register port keeps answering ID and status. At a register
+port reset ``reg_ack`` goes low by the third rising edge of ``reg_clk`` after
+``reg_rst_n`` falls, and the core keeps running. After either reset an access may
+start at the first edge at which the pin is high, and is acknowledged within 12
+``reg_clk`` edges.
 
 Scan
 ----
 
-In shift mode ``test_mode`` is 1 and both clocks run at 10 ns. ``scan_en`` is 1
-while the chains shift and 0 for a capture, and is timed from its port with a
-4 ns budget into both clocks' flops, so the level above drives it like any other
-input of that mode.
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
-clocked by ``clk`` and chain 7 by ``reg_clk``. Every scan flop has only an
-inverting output, so data inverts at each stage; the chain file
-``build/rxe/place/scan_chains.txt`` lists each chain's flops in order.
+The tester sets ``test_mode`` to 1 with both clocks stopped and keeps it there for
+the whole test. Both reset synchronizers are then bypassed, so ``rst_n`` and
+``reg_rst_n`` act at once and must be held high while the chains shift. With
+``scan_en`` at 1 the tester pulses ``clk`` and ``reg_clk`` together at 10 ns, 1,677
+times to load the longest chain; chains 0 to 6 on ``clk`` hold 1,676 or 1,677
+flops and chain 7 on ``reg_clk`` holds 84. ``scan_en`` at 0 and one pulse of the
+clocks capture. The SRAMs' chip enables are held off while ``scan_en`` is 1.
+``scan_en`` is timed from its port with the 4 ns budget of the shift mode into both
+clocks' flops. Every scan flop has only an inverting output, so a bit inverts at
+each stage: it leaves a chain of N flops inverted when N is odd.
+``scan_chains.txt`` gives each chain's length and its flops in shift order.
 
-Timing margins
---------------
+What the level above provides
+-----------------------------
 
-Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
-the few picoseconds that flat timing at the level above reads worse than the block
-alone. The views carry no hold margin of their own.
+* ``clk`` at 800 MHz and ``reg_clk`` at 100 MHz, balanced to the block's mean
+  register arrival above, and 10 ns clocks for the shift mode.
+* Drivers and loads at the ports within the budgets; the views and constraints
+  assume no driving cell, and the block was timed with BUFx4_ASAP7_75t_R drivers
+  and 10 fF loads.
+* VDD and VSS on the M9 pins, with its own share of the IR-drop limit.
+* Resets held low for four edges of their clock, and the scan protocol above.
+
+Estimates
+---------
+
+The SRAMs have a typical view only. Every path that starts or ends at a macro,
+and so the setup and hold figures of the pipes' SRAM reads and writes, rests on
+that view with twice the cells' derate. The SRAMs' share of the power is their
+stated figure, not a simulation.
