@@ -37,10 +37,12 @@ define logged
 endef
 
 # Platform copy
+# The hash holds only what the copy is made from, never a file of the copy itself: a fresh checkout lacks
+# the copy until the first make, and a later make would then hash differently and run every stage again.
 platform: $(BUILD)/platform/ready
 
 $(BUILD)/platform/inputs.sha: FORCE
-	$(call hash_inputs,scripts/setup_platform.sh,find $(FLOW_HOME)/platforms/asap7 -printf '%P %s\n' | sort && echo $(wildcard $(PLATFORM_DIR)/config.mk))
+	$(call hash_inputs,scripts/setup_platform.sh,find $(FLOW_HOME)/platforms/asap7 -printf '%P %s\n' | sort)
 
 $(BUILD)/platform/ready: $(BUILD)/platform/inputs.sha
 	scripts/setup_platform.sh $(PLATFORM_DIR)
