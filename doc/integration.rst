@@ -57,7 +57,7 @@ Power
 -----
 
 VDD and VSS enter on M9 straps across the whole block, 17 pin shapes each. The
-static drop of the sustained workload is 0.46% on VDD and 0.53% on VSS at TT with
+static drop of the sustained workload is 0.47% on VDD and 0.53% on VSS at TT with
 ideal supplies on those pins, against a limit of 3% per rail. The limit covers the
 block alone: a level above that adds its own drop must share the 3% out between
 the levels, since the drops add. The workload draws 54.6 mW at TT, of which the
@@ -69,41 +69,64 @@ Clocks
 
 ``clk`` runs at 800 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other.
 Every port budget counts from the mean clock arrival at the block's registers, so
-the level above balances its clock to that arrival at each corner:
+the level above balances its clock to that arrival at each corner. The sign-off
+run measures it with the budgets' BUFx4_ASAP7_75t_R driving the clock port. The
+boundary check measures it with no driver, as the timing views see the port, but
+with the block's parasitics read under the instance, which leave out the clock
+port's own wire; the views hold that wire, about 3.3 ps more on ``clk``.
 
-=================================== ========= ========= =========
-figure                              SS        TT        FF
-=================================== ========= ========= =========
-``clk`` port to mean register       333.9 ps  249.8 ps  203.3 ps
-``reg_clk`` port to mean register   66.2 ps   49.1 ps   40.0 ps
-``clk`` port registers, widest      9.1 ps    7.6 ps    8.2 ps
+==================================== ========= ========= =========
+figure                               SS        TT        FF
+==================================== ========= ========= =========
+``clk`` mean arrival, port driven    333.6 ps  249.5 ps  203.1 ps
+by BUFx4_ASAP7_75t_R
+``clk`` mean arrival, no driver      301.9 ps  --        187.2 ps
+``reg_clk`` mean arrival, port       68.9 ps   50.9 ps   41.2 ps
+driven by BUFx4_ASAP7_75t_R
+``reg_clk`` mean arrival, no driver  53.8 ps   --        34.0 ps
+``clk`` port registers, widest       11.0 ps   11.5 ps   11.6 ps
 spread from that mean
-``reg_clk`` port registers, widest  2.1 ps    2.1 ps    2.1 ps
+``reg_clk`` port registers, widest   3.0 ps    3.1 ps    3.2 ps
 spread from that mean
-=================================== ========= ========= =========
+==================================== ========= ========= =========
 
-The SRAM clock pins lead the register tree inside the block, by at least 79 ps at
+The SRAM clock pins lead the register tree inside the block, by at least 83 ps at
 FF, for the macros' input hold. The level above sees only the block's clock ports.
 
 Port margins
 ------------
 
 Worst slack at the block's ports in the functional mode, inside the budgets of the
-specification's timing budget (setup at SS, hold at FF, both with the clocks'
-uncertainty already taken):
+specification's timing budget, with the budgets' drivers and 10 fF loads (setup at
+SS, hold at FF, both with the clocks' uncertainty already taken). The register
+port's reset pin, bounded at 1.25 ns into its synchronizer, is left out.
 
 =============== ============== ============== =============== ===============
 interface       input setup    input hold     output setup    output hold
 =============== ============== ============== =============== ===============
-``pl_``         +432.3 ps      +23.4 ps       +579.3 ps       +49.6 ps
-``jd_``         +364.7 ps      +24.7 ps       +515.4 ps       +52.7 ps
-``mr_``         +169.2 ps      +33.6 ps       +466.2 ps       +44.8 ps
-``reg_``        +349.3 ps      +32.9 ps       +4,733.1 ps     +24.4 ps
+``pl_``         +436.2 ps      +23.1 ps       +541.4 ps       +66.7 ps
+``jd_``         +362.0 ps      +24.5 ps       +491.6 ps       +63.2 ps
+``mr_``         +170.4 ps      +35.1 ps       +391.4 ps       +62.4 ps
+``reg_``        +3,517.3 ps    +26.1 ps       +4,683.4 ps     +49.9 ps
 =============== ============== ============== =============== ===============
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
 the few picoseconds that flat timing at the level above reads worse than the block
-alone.
+alone. Output hold was also repaired against a single gate input of 0.5 fF, so a
+capture flop right at an output pin still meets hold: the boundary check reads at
+least +28.6 ps at FF there (``reg_rdata``).
+
+Timing through the views
+------------------------
+
+``make boundary-final`` times a small top with launch and capture flops of the
+level above on every clocked port bit, balanced to the mean arrival above and with
+the port budgets between them, once through the timing view and once flat. At SS
+and FF the two agree within 8 ps on every boundary group (runs/boundary-check.rst
+gives the table and the causes of the difference). The top must derate the view's
+instance by the same 5% as its own cells: the view's delay arcs carry no derate,
+while its setup and hold checks do, and without it the outputs read about 20 ps
+better in setup and hold at SS.
 
 Resets
 ------
@@ -140,7 +163,8 @@ What the level above provides
   register arrival above, and 10 ns clocks for the shift mode.
 * Drivers and loads at the ports within the budgets; the views and constraints
   assume no driving cell, and the block was timed with BUFx4_ASAP7_75t_R drivers
-  and 10 fF loads.
+  and 10 fF loads for setup, and 0.5 fF loads for the outputs' hold.
+* A 5% derate on the instance of the timing view, as on its own cells.
 * VDD and VSS on the M9 pins, with its own share of the IR-drop limit.
 * Resets held low for four edges of their clock, and the scan protocol above.
 
