@@ -219,13 +219,13 @@ xcheck-place: $(BUILD)/place/rxe.odb
 # The same on the final layout, with its floorplan and memory map
 .PHONY: scan-final xcheck-final floorplan-final own-final
 scan-final: $(BUILD)/final/rxe.odb
-	$(SCAN_SIM) $(BUILD)/final/rxe.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan-final
+	$(SCAN_SIM) $(BUILD)/final/rxe.v $(BUILD)/cts/scan_chains.txt $(BUILD)/scan-final
 
 xcheck-final: $(BUILD)/final/rxe.odb
 	$(XCHECK) $(BUILD)/final/rxe.v $(BUILD)/xcheck-final
 
 floorplan-final: $(BUILD)/final/rxe.odb
-	$(call logged,DEF=$(BUILD)/final/rxe.def STAGE=final $(ROUTER) scripts/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
+	$(call logged,DEF=$(BUILD)/final/rxe.def STAGE=final CHAINS=$(BUILD)/cts/scan_chains.txt $(ROUTER) scripts/check_floorplan.tcl,$(BUILD)/final/check_floorplan.log)
 	tail -n 1 $(BUILD)/final/check_floorplan.log
 
 # Timing across the block's boundary: a small top timed through the timing view and flat, at SS and FF
@@ -246,7 +246,13 @@ scan-enable-final: $(BUILD)/final/rxe.odb
 	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_SHIFT) SPEF_SS=$(BUILD)/final/rxe_ss.spef SPEF_FF=$(BUILD)/final/rxe_ff.spef REPORT=$(BUILD)/final/scan_enable.rpt $(ROUTER) scripts/scan_enable_report.tcl,$(BUILD)/final/scan_enable.log)
 	cat $(BUILD)/final/scan_enable.rpt
 
-own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final
+# Hold repair by stage and class, and the terms of hold at every scan input, on the final parasitics
+.PHONY: hold-report-final
+hold-report-final: $(BUILD)/final/rxe.odb
+	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_FLOW) SPEF_SS=$(BUILD)/final/rxe_ss.spef SPEF_FF=$(BUILD)/final/rxe_ff.spef STAGES="cts=$(BUILD)/cts/rxe.def route=$(BUILD)/route/rxe.def eco=$(BUILD)/eco/rxe.def" REPORT=$(BUILD)/final/hold.rpt CSV=$(BUILD)/final/hold.csv $(ROUTER) scripts/hold_report.tcl,$(BUILD)/final/hold_report.log)
+	sed -n '1,/^Register data/p' $(BUILD)/final/hold.rpt
+
+own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final hold-report-final
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed
@@ -291,7 +297,7 @@ handoff: views $(BUILD)/final/rxe.gds
 	cp $(BUILD)/final/rxe.gds $(BUILD)/final/rxe.v $(BUILD)/final/rxe_power.v $(HANDOFF)/
 	cp $(BUILD)/final/rxe_ss.spef $(BUILD)/final/rxe_tt.spef $(BUILD)/final/rxe_ff.spef $(HANDOFF)/
 	cp $(BUILD)/views/rxe.lef $(BUILD)/views/rxe_ss.lib $(BUILD)/views/rxe_tt.lib $(BUILD)/views/rxe_ff.lib $(HANDOFF)/
-	cp $(BUILD)/place/scan_chains.txt $(HANDOFF)/
+	cp $(BUILD)/cts/scan_chains.txt $(HANDOFF)/
 	sed '/set_driving_cell/d' constraints/rxe_common.sdc > $(HANDOFF)/work/rxe_common.sdc
 	for mode in func shift; do \
 	    sed 's|^source constraints/rxe_common.sdc$$|source $(HANDOFF)/work/rxe_common.sdc|' constraints/rxe_$$mode.sdc \

@@ -367,9 +367,12 @@ clocks run at 10 ns. ``scan_en`` is 1 while the chains shift and 0 for a capture
 and the mode times it from its port with the same 4 ns budget as the other inputs,
 into both clocks' flops. In ``test_mode`` the synchronized resets follow
 their pins directly, and the SRAM chip enables are held off while ``scan_en`` is 1.
-Eight chains are stitched by location after placement: chain 7 holds the
-``reg_clk`` domain and chains 0 to 6 the core, so no chain changes clock, and no
-chain ends on a synchronizer's first stage. The clock gates are ICG cells with
+Eight chains are stitched along the clock trees once they are built: chain 7
+holds the ``reg_clk`` domain and chains 0 to 6 the core in seven equal pieces, so
+no chain changes clock, and no chain ends on a synchronizer's first stage.
+Consecutive flops of a chain share their clock buffer or gate wherever they can,
+and the scan flops are RVT, so that a stitch, which has no logic, meets the hold
+margin without a delay cell. The clock gates are ICG cells with
 their test enable on ``scan_en``: one per thread context and one per counter bank.
 
 Floorplan
@@ -421,7 +424,8 @@ all ports        4.0 ns        4.0 ns         shift
 ================ ============= ============== ==========
 
 Each budget applies to its interface's ready signal in the other direction. Inputs
-are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. Synthesis maps to LVT.
+are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. Synthesis maps to LVT; the scan
+flops and the hold delay cells are RVT.
 SLVT is used only where repair needs it, within 25% of the instances.
 
 Hold keeps a margin of 20 ps at both corners beyond the hold uncertainty of each

@@ -131,3 +131,16 @@ proc close_report {} {
   close $::report_channel
   unset ::report_channel
 }
+
+# Scan flops keep the scan flavour through repair: the other flavours' scan flops are barred and the scan
+# flavour's freed, so that resizing a scan flop for setup never takes it back to a faster threshold.
+proc keep_scan_flavour {} {
+  foreach flavour $::threshold_flavours {
+    set cells [get_lib_cells -quiet "SDF*_ASAP7_75t$::threshold_suffix($flavour)"]
+    if {$flavour eq $::scan(flavour)} {
+      unset_dont_use $cells
+    } else {
+      set_dont_use $cells
+    }
+  }
+}

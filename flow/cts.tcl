@@ -1,12 +1,13 @@
 # rxe clock tree stage and timing repair behind it
 # Environment: IN_DB (placed database), SDC, PLATFORM_DIR, OUT_DIR, THREADS (default 4). Writes rxe.odb,
-# rxe.def and cts.rpt into OUT_DIR.
+# rxe.def, scan_chains.txt and cts.rpt into OUT_DIR.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
 source $flow_dir/figures.tcl
 source $flow_dir/clocks.tcl
+source $flow_dir/scan.tcl
 
 set start_time [clock seconds]
 set lap_time $start_time
@@ -25,6 +26,7 @@ set_wire_values $platform_dir
 set_routing_layers -signal $signal_layers -clock $cts(trunk_layers)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells $post_cts(dont_use)]
+keep_scan_flavour
 set block [ord::get_db_block]
 note "Clock tree of rxe"
 note ""
@@ -154,6 +156,35 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan chains stitched again along the built tree, by the clock arrival at the fast corner
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![scan_is_scan_flop $inst]} continue
+  set clock [scan_clock_port $inst]
+  set time [clock_pin_arrival [get_pins "[$inst getName]/CLK"] $clock ff]
+  if {$time eq ""} {
+    error "no arrival of $clock at [plain_name [$inst getName]]"
+  }
+  dict set arrivals [$inst getName] $time
+}
+lassign [scan_restitch $arrivals] chains removed shared
+set chain_file [open $out_dir/scan_chains.txt w]
+set index 0
+set links 0
+foreach chain $chains {
+  puts $chain_file "chain $index [llength $chain] [join $chain { }]"
+  incr links [expr {[llength $chain] - 1}]
+  incr index
+}
+close $chain_file
+note "scan chains stitched again along the tree: [join [lmap chain $chains { llength $chain }] { }]"
+note "                    $shared of $links stitches within one clock net, $removed buffers of the old stitches removed"
+estimate_parasitics -placement
+set sized [scan_size_launchers $route(hold_margin) $scan(size_reach)]
+note "                    $sized launching flops sized up for stitches within $scan(size_reach) ps of $route(hold_margin) ps hold"
+estimate_parasitics -placement
+lap "scan stitch"
 
 # Electrical and setup repair at the slow corner
 repair_design -max_utilization $post_cts(max_utilization)

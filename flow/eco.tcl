@@ -27,6 +27,7 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $signal_layers -clock $cts(trunk_layers)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells $post_cts(dont_use)]
+keep_scan_flavour
 set block [ord::get_db_block]
 define_process_corner -ext_model_index $final(rcx_model,ss) ss
 note "ECO of rxe on the routed database"

@@ -44,6 +44,7 @@ lap "read"
 # First placement, then the scan chains by location
 set held_cells [get_lib_cells $place(design_repair_dont_use)]
 set_dont_use $held_cells
+keep_scan_flavour
 global_placement -timing_driven -density $place(density)
 lap "global placement"
 set chains [scan_stitch]
@@ -68,6 +69,7 @@ lap "design repair"
 unset_dont_use $held_cells
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells $place(timing_repair_dont_use)]
+keep_scan_flavour
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin) -max_utilization $place(max_utilization)
 detailed_placement

@@ -28,6 +28,7 @@ set_extraction_rules_file $platform_dir/$route(extraction_rules)
 set_routing_layers -signal $signal_layers -clock $cts(trunk_layers)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells $post_cts(dont_use)]
+keep_scan_flavour
 set block [ord::get_db_block]
 note "Routing of rxe"
 note ""

@@ -116,6 +116,14 @@ set scan(enable_port) scan_en
 set scan(in_port) scan_in
 set scan(out_port) scan_out
 set scan(twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Scan flops take the regular threshold. A stitch has no logic, and with LVT its clock to QN at FF less the
+# 8 ps hold uncertainty and the SI hold time left about 20 ps, under the 24 ps that layout repairs to.
+set scan(flavour) RVT
+# Flops on one clock net are stitched from the latest arrival to the earliest in steps of this many ps, and by
+# location within a step.
+set scan(order_step) 1.0
+# A stitch that falls this many ps or less short of the layout's hold margin gets a launching flop one size up.
+set scan(size_reach) 6
 set scan(out_buffer) BUFx2_ASAP7_75t_L
 set scan(enable_port_loads) 32
 # Synchronizer flops stay plain, so that no chain passes through or ends on one.
@@ -155,7 +163,9 @@ set cts(macro_lead_aim) 80
 
 # Timing repair after the tree
 set post_cts(dont_use) {*_ASAP7_75t_R DFF*_SL SDF*_SL}
-set post_cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The delay cells are taken in the regular threshold, which gives a fifth more delay per cell than LVT at FF,
+# so the 300 ps of the register port clock's hold uncertainty takes fewer of them.
+set post_cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set post_cts(setup_margin) 10
 set post_cts(hold_margin) 8
 set post_cts(delay_cell_clock) reg_clk

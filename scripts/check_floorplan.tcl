@@ -1,5 +1,6 @@
 # Checks a floorplanned or placed rxe layout against the floorplan, memory map and scan targets.
-# Environment: DEF (layout to check), PLATFORM_DIR, STAGE (floorplan, place or final, default place).
+# Environment: DEF (layout to check), PLATFORM_DIR, STAGE (floorplan, place or final, default place),
+# CHAINS (optional: a chain file whose order the traced chains must follow).
 # Prints PASS or FAIL for each check and exits with 1 if any fails.
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -565,7 +566,9 @@ if {$stage eq "floorplan"} {
   set problems {}
   set lengths {}
   set chained {}
+  set traced {}
   for {set index 0} {$index < $scan(chains)} {incr index} {
+    set names {}
     set expected [expr {$index == $scan(chains) - 1 ? $scan(reg_clock) : $scan(core_clock)}]
     set in_bterm [$block findBTerm "$scan(in_port)\[$index\]"]
     set net [expr {$in_bterm eq "NULL" ? "NULL" : [$in_bterm getNet]}]
@@ -593,11 +596,13 @@ if {$stage eq "floorplan"} {
         break
       }
       dict set chained $last $index
+      lappend names [plain_name [$last getName]]
       dict set clocks [clock_of $last] 1
       incr length
       set net [pin_net $last QN]
     }
     lappend lengths $length
+    lappend traced $names
     if {[dict keys $clocks] ne [list $expected]} {
       lappend problems "chain $index runs on clocks {[dict keys $clocks]}, not $expected alone"
     }
@@ -609,7 +614,45 @@ if {$stage eq "floorplan"} {
   if {$loose} {
     lappend problems "$loose scan flops are in no chain"
   }
+  # The core clock's chains are cut to equal lengths; the register port clock's chain holds its flops alone.
+  set core_lengths [lrange $lengths 0 end-1]
+  if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    lappend problems "chains 0 to [expr {$scan(chains) - 2}] differ in length by more than one flop: $core_lengths"
+  }
   verdict "scan chains" $problems "($scan(chains) chains, one clock each: [join $lengths { }])"
+
+  # The order of each chain as the chain file gives it
+  if {[env_or CHAINS ""] ne ""} {
+    set problems {}
+    set handle [open $::env(CHAINS)]
+    set listed {}
+    while {[gets $handle line] >= 0} {
+      if {![regexp {^chain\s+(\d+)\s+(\d+)\s+(.*)$} $line -> index length names]} {
+        error "unparsed line in $::env(CHAINS): [string range $line 0 80]"
+      }
+      dict set listed $index $names
+    }
+    close $handle
+    for {set index 0} {$index < $scan(chains)} {incr index} {
+      if {![dict exists $listed $index]} {
+        lappend problems "chain $index is not in the chain file"
+        continue
+      }
+      # Element by element: a name with brackets or a dollar sign is quoted differently in a list's string.
+      set want [dict get $listed $index]
+      set have [lindex $traced $index]
+      set at 0
+      while {$at < [llength $want] && $at < [llength $have] && [lindex $want $at] eq [lindex $have $at]} {
+        incr at
+      }
+      if {$at < [llength $want] || $at < [llength $have]} {
+        set layout_name [expr {$at < [llength $have] ? [lindex $have $at] : "the end"}]
+        set file_name [expr {$at < [llength $want] ? [lindex $want $at] : "the end"}]
+        lappend problems "chain $index departs from the chain file at flop $at: $layout_name in the layout, $file_name in the file"
+      }
+    }
+    verdict "scan chain order" $problems "(as [file tail $::env(CHAINS)] lists it)"
+  }
 
   set enable_net [[$block findBTerm $scan(enable_port)] getNet]
   set loads [llength [$enable_net getITerms]]
