@@ -17,7 +17,9 @@ Hand-off set
 file                  contents and how it was made
 ===================== ================================================================
 ``rxe.gds``           the final layout with the standard cells' layout merged in by
-                      KLayout; the ten SRAM macros stay as references
+                      KLayout; the ten SRAM macros stay as references. It is written
+                      without time stamps (zero dates), so that the same layout gives
+                      the same file and checksum from build to build
 ``rxe.lef``           abstract from the final database: pins, obstructions up to M7,
                       supply pins on M9
 ``rxe.v``             netlist of the final database, without supply pins
@@ -32,7 +34,8 @@ file                  contents and how it was made
 ``rxe_shift.sdc``     database: no sourced file, no driving cell, port budgets against
                       the clock pin of the register nearest the mean clock arrival at SS
 ``scan_chains.txt``   each chain's flops in shift order, from ``scan_in[i]`` to
-                      ``scan_out[i]``
+                      ``scan_out[i]``, as stitched along the clock trees; the
+                      final layout is checked to follow it flop by flop
 ``memory_map.csv``    each logical memory's macros with instance, macro, placed
                       location, orientation and word or byte range, written from the
                       final layout and checked against the README's table
@@ -154,7 +157,13 @@ clocks capture. The SRAMs' chip enables are held off while ``scan_en`` is 1.
 ``scan_en`` is timed from its port with the 4 ns budget of the shift mode into both
 clocks' flops. Every scan flop has only an inverting output, so a bit inverts at
 each stage: it leaves a chain of N flops inverted when N is odd.
-``scan_chains.txt`` gives each chain's length and its flops in shift order.
+``scan_chains.txt`` gives each chain's length and its flops in shift order. The
+chains are stitched after the clock trees are built, along them: chains 0 to 6 are
+seven equal pieces of one walk of the ``clk`` tree and chain 7 the walk of the
+``reg_clk`` tree, so consecutive flops mostly share a clock buffer or gate, and the
+order follows neither the flops' names nor their placement. A test program must
+take the order from the file of the same build; the order of release 1.0 does not
+apply. Each chain's ``scan_out`` buffer stands at its port on the west edge.
 
 What the level above provides
 -----------------------------

@@ -65,7 +65,11 @@ def main():
     if missing:
         sys.exit("merge_gds: no layout for " + " ".join(sorted(missing)))
 
-    result.write(out_file)
+    # No time stamps: the same layout then gives the same file, and its checksum repeats from build to build.
+    save_options = pya.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    result.write(out_file, save_options)
     print(f"merge_gds: wrote {out_file} with {result.cells()} cells")
 
 
