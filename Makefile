@@ -252,7 +252,19 @@ hold-report-final: $(BUILD)/final/rxe.odb
 	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_FLOW) SPEF_SS=$(BUILD)/final/rxe_ss.spef SPEF_FF=$(BUILD)/final/rxe_ff.spef STAGES="cts=$(BUILD)/cts/rxe.def route=$(BUILD)/route/rxe.def eco=$(BUILD)/eco/rxe.def" REPORT=$(BUILD)/final/hold.rpt CSV=$(BUILD)/final/hold.csv $(ROUTER) scripts/hold_report.tcl,$(BUILD)/final/hold_report.log)
 	sed -n '1,/^Register data/p' $(BUILD)/final/hold.rpt
 
-own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final hold-report-final
+# Worst slack through each interface's ports in the functional mode, setup at SS and hold at FF, a corner a session
+.PHONY: port-margins-final
+port-margins-final: $(BUILD)/final/rxe.odb
+	for corner in ss ff; do \
+	    IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_FUNC) SPEF=$(BUILD)/final/rxe_$$corner.spef CORNER=$$corner \
+	        REPORT=$(BUILD)/final/port_margins_$$corner.rpt $(ROUTER) scripts/port_margins.tcl \
+	        > $(BUILD)/final/port_margins_$$corner.log 2>&1 \
+	        || { tail -n 20 $(BUILD)/final/port_margins_$$corner.log; exit 1; }; \
+	    cat $(BUILD)/final/port_margins_$$corner.rpt; \
+	done
+
+own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final hold-report-final \
+           port-margins-final
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed
