@@ -60,10 +60,10 @@ Power
 -----
 
 VDD and VSS enter on M9 straps across the whole block, 17 pin shapes each. The
-static drop of the sustained workload is 0.47% on VDD and 0.53% on VSS at TT with
+static drop of the sustained workload is 0.46% on VDD and 0.53% on VSS at TT with
 ideal supplies on those pins, against a limit of 3% per rail. The limit covers the
 block alone: a level above that adds its own drop must share the 3% out between
-the levels, since the drops add. The workload draws 54.6 mW at TT, of which the
+the levels, since the drops add. The workload draws 54.3 mW at TT, of which the
 SRAMs take 42.1 mW at their stated 1.5 mW for each 256x64 and 2.5 mW for each
 256x128.
 
@@ -81,19 +81,19 @@ port's own wire; the views hold that wire, about 3.3 ps more on ``clk``.
 ==================================== ========= ========= =========
 figure                               SS        TT        FF
 ==================================== ========= ========= =========
-``clk`` mean arrival, port driven    333.6 ps  249.5 ps  203.1 ps
+``clk`` mean arrival, port driven    350.3 ps  261.6 ps  212.5 ps
 by BUFx4_ASAP7_75t_R
-``clk`` mean arrival, no driver      301.9 ps  --        187.2 ps
-``reg_clk`` mean arrival, port       68.9 ps   50.9 ps   41.2 ps
+``clk`` mean arrival, no driver      319.6 ps  --        197.4 ps
+``reg_clk`` mean arrival, port       67.5 ps   49.6 ps   39.8 ps
 driven by BUFx4_ASAP7_75t_R
-``reg_clk`` mean arrival, no driver  53.8 ps   --        34.0 ps
-``clk`` port registers, widest       11.0 ps   11.5 ps   11.6 ps
+``reg_clk`` mean arrival, no driver  54.9 ps   --        33.8 ps
+``clk`` port registers, widest       10.9 ps   11.0 ps   11.0 ps
 spread from that mean
-``reg_clk`` port registers, widest   3.0 ps    3.1 ps    3.2 ps
+``reg_clk`` port registers, widest   0.9 ps    0.9 ps    1.0 ps
 spread from that mean
 ==================================== ========= ========= =========
 
-The SRAM clock pins lead the register tree inside the block, by at least 83 ps at
+The SRAM clock pins lead the register tree inside the block, by at least 92 ps at
 FF, for the macros' input hold. The level above sees only the block's clock ports.
 
 Port margins
@@ -107,17 +107,17 @@ port's reset pin, bounded at 1.25 ns into its synchronizer, is left out.
 =============== ============== ============== =============== ===============
 interface       input setup    input hold     output setup    output hold
 =============== ============== ============== =============== ===============
-``pl_``         +436.2 ps      +23.1 ps       +541.4 ps       +66.7 ps
-``jd_``         +362.0 ps      +24.5 ps       +491.6 ps       +63.2 ps
-``mr_``         +170.4 ps      +35.1 ps       +391.4 ps       +62.4 ps
-``reg_``        +3,517.3 ps    +26.1 ps       +4,683.4 ps     +49.9 ps
+``pl_``         +296.4 ps      +24.1 ps       +516.8 ps       +48.7 ps
+``jd_``         +278.8 ps      +24.9 ps       +427.9 ps       +63.5 ps
+``mr_``         +138.0 ps      +35.4 ps       +384.7 ps       +44.7 ps
+``reg_``        +2,907.7 ps    +29.4 ps       +4,553.6 ps     +43.6 ps
 =============== ============== ============== =============== ===============
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
 the few picoseconds that flat timing at the level above reads worse than the block
 alone. Output hold was also repaired against a single gate input of 0.5 fF, so a
 capture flop right at an output pin still meets hold: the boundary check reads at
-least +28.6 ps at FF there (``reg_rdata``).
+least +22.0 ps at FF there (``reg_rdata``).
 
 Timing through the views
 ------------------------

@@ -22,6 +22,7 @@ final pass                  86d3dcf sign-off    +148.9    0        +6.2       0 
 second pass, die goal       c9cd195 sign-off    +160.3    0        +20.7      0         0     9,403.3
 second pass                 8c9396b sign-off    +169.2    0        +20.5      0         0     9,459.0
 release 1.0                 4a427f8 sign-off    +168.9    0        +21.7      0         0     9,457.9
+hold repair, working build  402dad3 sign-off    +132.7    0        +22.8      0         0     8,588.0
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The sign-off rows give the sign-off command's slack over both modes and all
@@ -30,7 +31,8 @@ also break, and zero overflow and router violations from the flow.
 
 Records: threads.rst (the size rule and the choice of ``THREADS``), own-checks.rst
 (each own check failing on a broken input), first-full-pass.rst, final-pass.rst and
-second-pass.rst, boundary-check.rst (timing through the views against flat) and
-release-1.0.rst. The run on c9cd195 failed only the die area goal and the record
+second-pass.rst, boundary-check.rst (timing through the views against flat),
+release-1.0.rst, hold-repair.rst (where the hold repair of release 1.0 stood, the
+attempts that removed it, and the figures before and after) and release-1.1.rst. The run on c9cd195 failed only the die area goal and the record
 of figures (second-pass.rst).
 signoff.csv is written by the sign-off command's ``--record`` option, not by hand.

@@ -274,3 +274,23 @@ ff     reg\_  out  reg_clk  hold   29.6      28.6      +1.0
 
 The tops of that run were balanced to 301.9 ps on ``clk`` and 53.8 ps on
 ``reg_clk`` at SS, and to 187.2 ps and 34.0 ps at FF.
+
+Release 1.1: the stitched chains
+--------------------------------
+
+With the chains stitched along the clock tree, each chain ends on a flop far from
+the west edge. A first build of that flow stood each ``scan_out`` buffer at its
+chain's new last flop, which left a long net from the buffer to the port, and the
+check failed at SS on the shift outputs::
+
+    ss     scan_  out  clk         7 setup      301.9     349.4    -47.5  FAIL
+    ss     scan_  out  clk         7 hold       119.7      98.5    +21.2  FAIL
+
+The view's output arc varies with the load of the level above, and a long port net
+behind a small buffer is where its tables and flat timing part. The buffers now
+stand at their ports, the long net lies before them, inside the arc's fixed part,
+and the working build of commit 402dad3 passed at both corners: largest difference
+5.9 ps at SS (``jd_`` outputs, setup) and 5.8 ps at FF (``pl_`` outputs, setup);
+``scan_`` outputs at SS -4.4 ps in setup and +3.0 ps in hold. Its tops were balanced
+to 319.6 ps on ``clk`` and 54.9 ps on ``reg_clk`` at SS, and to 197.4 ps and 33.8 ps
+at FF. Output hold at FF into a flop at the pin reads +22.0 ps flat on ``reg_rdata``.

@@ -20,6 +20,29 @@ and ended ``check_floorplan: 4 checks failed`` with exit 1. A copy with an extra
 fakeram_256x64 instance gave ``11 macro instances, not 10``, ``7 instances of
 fakeram_256x64, not 6`` and ``u_spare.u_ram is not in the memory map``.
 
+Chain rules of the floorplan check (release 1.1)
+------------------------------------------------
+
+The chains are stitched along the clock tree after it is built, and the check on
+the final layout now follows the clock tree stage's chain file flop by flop and
+requires chains 0 to 6 to be within one flop of each other. On the working build
+of commit 402dad3:
+
+* A copy of ``build/rxe/cts/scan_chains.txt`` with stages 700 and 701 of chain 3
+  swapped, given as ``CHAINS``, gave ``FAIL scan chain order: chain 3 departs from
+  the chain file at flop 700: u_loader.g_queue[1].g_slot[0].data[17]$_DFFE_PP_ in
+  the layout, u_loader.g_queue[1].g_slot[0].data[20]$_DFFE_PP_ in the file`` and
+  exit 1.
+* A copy of the final layout in which ``scan_out_buffer_0`` takes chain 0 five
+  flops before its end (a short script on the database: the buffer's input moved to
+  that flop's output, the next flop's scan input cut) gave ``FAIL scan chains: 5
+  scan flops are in no chain`` and ``FAIL scan chains: chains 0 to 6 differ in
+  length by more than one flop: 1671 1677 1677 1676 1677 1677 1677``, exit 1.
+
+The hold repair report (``scripts/hold_report.tcl``) judges nothing; it stops with
+an error when a pin it names is not in the timing graph or a clock arrival cannot
+be read.
+
 SLVT share
 ----------
 
