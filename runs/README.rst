@@ -22,7 +22,8 @@ final pass                  86d3dcf sign-off    +148.9    0        +6.2       0 
 second pass, die goal       c9cd195 sign-off    +160.3    0        +20.7      0         0     9,403.3
 second pass                 8c9396b sign-off    +169.2    0        +20.5      0         0     9,459.0
 release 1.0                 4a427f8 sign-off    +168.9    0        +21.7      0         0     9,457.9
-hold repair, working build  402dad3 sign-off    +132.7    0        +22.8      0         0     8,588.0
+hold repair, working build  f0c1fc2 sign-off    +132.7    0        +22.8      0         0     8,588.0
+release 1.1                 8021d3b sign-off    +132.7    0        +22.8      0         0     8,588.0
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The sign-off rows give the sign-off command's slack over both modes and all

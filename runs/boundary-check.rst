@@ -289,7 +289,7 @@ check failed at SS on the shift outputs::
 The view's output arc varies with the load of the level above, and a long port net
 behind a small buffer is where its tables and flat timing part. The buffers now
 stand at their ports, the long net lies before them, inside the arc's fixed part,
-and the working build of commit 402dad3 passed at both corners: largest difference
+and the working build of commit f0c1fc2 passed at both corners: largest difference
 5.9 ps at SS (``jd_`` outputs, setup) and 5.8 ps at FF (``pl_`` outputs, setup);
 ``scan_`` outputs at SS -4.4 ps in setup and +3.0 ps in hold. Its tops were balanced
 to 319.6 ps on ``clk`` and 54.9 ps on ``reg_clk`` at SS, and to 197.4 ps and 33.8 ps

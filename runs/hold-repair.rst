@@ -157,7 +157,8 @@ their ports
 After
 -----
 
-Working build of commit 402dad3 (``make signoff SIGNOFF_FLAGS=--record``):
+Working build of commit f0c1fc2 (``make signoff SIGNOFF_FLAGS=--record``), whose layout
+scripts are those of 402dad3:
 
 ========================== ========= =========
 cells by what they delay   release   release
