@@ -371,8 +371,8 @@ Eight chains are stitched along the clock trees once they are built: chain 7
 holds the ``reg_clk`` domain and chains 0 to 6 the core in seven equal pieces, so
 no chain changes clock, and no chain ends on a synchronizer's first stage.
 Consecutive flops of a chain share their clock buffer or gate wherever they can,
-and the scan flops are RVT, so that a stitch, which has no logic, meets the hold
-margin without a delay cell. The clock gates are ICG cells with
+and the scan flops are RVT, so that a stitch, which has no logic, nearly always
+meets the hold margin without a delay cell. The clock gates are ICG cells with
 their test enable on ``scan_en``: one per thread context and one per counter bank.
 
 Floorplan
