@@ -225,7 +225,9 @@ What limits it
 
 * Chain 7 keeps 84 flops at 300 ps of hold uncertainty, about 8.7 RVT delay cells a
   stitch. A chain on one clock cannot avoid it.
-* Input ports into registers keep about 1,100 cells, for the reason given above.
+* Paths from input ports into registers keep 1,309 cells (trees classed by their
+  worst end): about 990 on ``pl_`` and ``jd_``, for the reason given above, and
+  about 310 on the register port, at 300 ps each.
 * Clock skew at the registers grew after routing: some gated subtrees of the thread
   contexts arrive up to 16 ps later on the routed wires than the tree builder's
   estimate (``u_pipe0.g_context[6]``: 223.4 ps estimated, 239.6 ps extracted at FF).
