@@ -49,7 +49,8 @@
       "+test=workload",
       "+test=latency",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=reset_length"
     ]
   },
   "spec": "doc/plan.rst",

@@ -129,12 +129,17 @@ the same window
 a counter read while it counts     the value of some cycle between the request's
                                    arrival in the core and its acknowledge
 both pipes retire in one cycle     one report a cycle, alternating; order free
-a register access during a core    ID and status are answered; any other request
-reset                              gets no ``reg_ack`` until the core has left reset,
-                                   and is then carried out
-a register access during a         no ``reg_ack`` while ``reg_rst_n`` is low and for
-register port reset                the synchronizer's edges after; a request that the
-                                   core had already taken completes there
+a register access during a core    ID and status are answered. A core-side request
+reset                              that the core finished before its reset is
+                                   answered with that result; any other gets no
+                                   ``reg_ack`` until the core has left reset, and is
+                                   then carried out
+a register access during a         the access is abandoned. A request that the core
+register port reset                had already taken completes there, with a
+                                   ``reg_ack`` only if it finishes at the edge at
+                                   which the pin falls. A new request gets no
+                                   ``reg_ack`` while ``reg_rst_n`` is low or for the
+                                   synchronizer's edges after
 ================================== =================================================
 
 Resets
@@ -147,11 +152,25 @@ them enters reset one edge later. Transfers at the edges before that are accepte
 and then dropped with the rest of the core's work. After the pin rises, the logic
 leaves reset at the third edge at the latest and the port flops one edge later.
 
-Outside ``test_mode`` each reset pin must stay low for at least four rising edges
-of its clock, so that the port flops and the logic behind them are both in reset
-before the pin rises. A shorter pulse may reach only part of the domain: a
-register port reset of one or two edges can let an access that it cut short
-answer the host's next access.
+A reset pin may be low for any number of rising edges of its clock, one or more,
+in functional mode as in ``test_mode``. A pulse that is low across one, two or
+three rising edges has the effect of one that is low across four: the port flops
+and the logic behind them are all in reset together for at least one edge, no port
+accepts a transfer while the logic behind it is in reset, and no access that the
+reset cut short answers a later access. A pulse that spans no rising edge of its
+clock has no effect, unless its end falls within the setup and hold window of the
+synchronizer's first stage at an edge; it then acts as a pulse of one edge. Either
+way a domain is reset whole or not at all.
+
+A register port reset abandons the access in progress. The host drops ``reg_req``
+no later than it lowers ``reg_rst_n``, so that the port sees it low at the first
+rising edge with the pin low, and may raise a new request at any later edge, while
+the pin is still low or once it is high. If the core finishes the abandoned access
+at that first edge, ``reg_ack`` can still be 1 at the next edge, which after a pulse
+of one edge is the first edge at which the pin is high. It falls at that edge, and
+does not rise again for the abandoned access. The host may raise ``reg_req`` at
+that edge all the same, and the first ``reg_ack`` after it answers the new request,
+with its own data.
 
 A core reset alone drops every queued row, queued job, running thread and waiting
 report, without reports, and clears the counters and the scratch register. Program
@@ -167,7 +186,8 @@ The host may start a register access at the first rising edge of ``reg_clk`` at
 which ``reg_rst_n`` is high, or at which ``rst_n`` is high after a core reset. With
 ``clk`` at 800 MHz and ``reg_clk`` at 100 MHz, ``reg_ack`` rises within 12 rising
 edges of ``reg_clk`` after that edge, for ID and status as for core-side
-addresses. Most of that time is the reset synchronizer, the port's settling count
+addresses, and for a pulse of any length. A request that the host holds through a
+core reset is bound the same way, from that edge. Most of that time is the reset synchronizer, the port's settling count
 of three edges, the core's hold of 32 ``clk`` cycles after its own reset, and the
 two synchronizers of the request and done levels. The settling count is not a
 latency that the host can rely on, only the bound is.
