@@ -169,3 +169,36 @@ Second review
        when it takes the request, and the register port forwards nothing new
        until the core has finished.
      - bench ``test=reg_reset``: the word is written whole or not at all
+
+Change after release 1.1
+------------------------
+
+Release 1.1 asked the level above to hold each reset pin low for four edges of its
+clock, because the register port's reset sweep had found that a shorter functional
+pulse could let a read that it cut short answer the next read. The block now takes
+a pulse of any length, and release 1.2 makes the change as an ECO on release 1.1's
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - ``reg_rst_n`` low across one ``reg_clk`` edge while the core finishes a
+       read: the host drops ``reg_req`` with the pin, but the port still sets
+       ``reg_ack`` on the done level, and the port reset arrives only two edges
+       later through the synchronizer. The host's next read, offered at the first
+       edge with the pin high, takes that ``reg_ack`` and the cut read's data.
+     - high
+     - ``reg_ack`` rises on the done level only while the request flop still
+       holds ``reg_req``. An abandoned access finishes without an acknowledge,
+       and the port reset, which clears the port flops by the third edge after
+       the pin falls, covers the rest. One gate in the layout.
+     - bench ``test=reset_length``: both reset pins, pulses of 1 to 4 edges, a
+       core-side read and write cut at every edge from 0 to 10; fails on release
+       1.1's RTL

@@ -135,14 +135,17 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain, on assertion and on release,
-and must stay low for at least four rising edges of its clock outside test mode.
-At a core reset ``pl_ready``, ``jd_ready`` and ``mr_valid`` go low by the third
+and may be low for any number of rising edges of its clock, one or more. A pulse
+shorter than four edges has the effect of one of four, and a pulse that spans no
+edge has none. At a core reset ``pl_ready``, ``jd_ready`` and ``mr_valid`` go low by the third
 rising edge of ``clk`` after ``rst_n`` falls, and all work in flight is dropped
 without reports; the register port keeps answering ID and status. At a register
 port reset ``reg_ack`` goes low by the third rising edge of ``reg_clk`` after
-``reg_rst_n`` falls, and the core keeps running. After either reset an access may
-start at the first edge at which the pin is high, and is acknowledged within 12
-``reg_clk`` edges.
+``reg_rst_n`` falls, and the core keeps running. The host drops ``reg_req`` no later
+than it lowers ``reg_rst_n``, and may raise a new request from the next edge on. After either reset an access may start at the first edge at
+which the pin is high, and is acknowledged within 12 ``reg_clk`` edges. After a
+register port reset of one edge ``reg_ack`` can still be 1 at that edge, from the
+abandoned access. It falls there, and the next ``reg_ack`` answers the new request.
 
 Scan
 ----
@@ -175,7 +178,8 @@ What the level above provides
   and 10 fF loads for setup, and 0.5 fF loads for the outputs' hold.
 * A 5% derate on the instance of the timing view, as on its own cells.
 * VDD and VSS on the M9 pins, with its own share of the IR-drop limit.
-* Resets held low for four edges of their clock, and the scan protocol above.
+* Resets held low across at least one rising edge of their clock, ``reg_req`` dropped
+  with ``reg_rst_n``, and the scan protocol above.
 
 Estimates
 ---------

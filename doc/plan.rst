@@ -349,7 +349,13 @@ but the synchronizers can be a scan flop. In each domain the synchronized reset
 first clears the port flops (``pl_ready``, ``jd_ready``, ``mr_valid``, ``reg_ack``),
 and one cycle later the logic behind them. On release the logic leaves reset first
 and the port flops one cycle later. So no port offers or accepts a transfer while
-the logic behind it is in reset, and no output changes asynchronously.
+the logic behind it is in reset, and no output changes asynchronously. A pin that
+is low across a single edge already gives each part at least one edge of reset,
+with the port flops covering the logic, so a pulse of any length is taken whole.
+The one case that this order left open was a register access that the reset
+abandons: ``reg_ack`` rises on the core's done level only while the request flop
+still holds ``reg_req``, so an abandoned access finishes without an acknowledge
+and cannot answer the host's next request.
 
 A core reset alone drops every row, job and report in the core, without reports,
 and clears the counters; program words survive. The register port meanwhile keeps
