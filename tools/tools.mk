@@ -8,13 +8,15 @@ TOOL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(TOOL_LIB_DIR)/
                $(TOOL_LIB_DIR)/fakeram_256x128.lib $(TOOL_LIB_DIR)/fakeram_256x64.lib
 
 # Synthesis
+# Usage: $(call synthesize,FOLDER,RTL_FILES)
 SYNTH_VERSION = gatesyn --version
-SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_OUT=$(BUILD)/synth \
-             SYNTH_SDC=$(SDC_FUNC) SYNTH_RTL="$(RTL)" gatesyn tools/synth.tcl
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_OUT=$(1) \
+             SYNTH_SDC=$(SDC_FUNC) SYNTH_RTL="$(2)" gatesyn tools/synth.tcl
 
 # Reference of the RTL for equivalence, without the scan outputs that only chains drive
-REFERENCE = gatesyn ref --top rxe $(addprefix --lib ,$(TOOL_LIBERTY)) --remove-port scan_out \
-            --findings $(BUILD)/reference/rxe.findings -o $(BUILD)/reference/rxe.v $(RTL)
+# Usage: $(call reference,FOLDER,RTL_FILES)
+reference = gatesyn ref --top rxe $(addprefix --lib ,$(TOOL_LIBERTY)) --remove-port scan_out \
+            --findings $(1)/rxe.findings -o $(1)/rxe.v $(2)
 
 # Layout
 # Usage: $(ROUTER) -log LOG SCRIPT, with the stage's settings in the environment.
