@@ -113,3 +113,20 @@ Hand-off constraints
 
 scripts/handoff_sdc.tcl given the functional constraints with their input driving
 cell still in them stopped with ``holds set_driving_cell`` and exit 1.
+
+Release 1.1 base check
+----------------------
+
+``make base-check`` with ``RELEASE_1_1_RECORD`` pointed at a copy of the release 1.1
+record whose GDS checksum ends in ``da8`` instead of ``da7`` printed ``base check:
+build/rxe/final/rxe.gds is eadbfa59...6da7, release 1.1 has 'eadbfa59...6da8'`` and
+stopped with exit 1.
+
+Reset-length run on release 1.1's RTL
+-------------------------------------
+
+``make reset-length-base`` fails itself when the run passes. On the release 1.1
+RTL that the target builds, the run failed as it must, and the target printed::
+
+    [3563000] ERROR 1-edge reg_rst_n pulse, read cut 3 edges in: stale reg_ack 1 at the edge that takes the read of 0180
+    BENCH FAIL 1-edge reg_rst_n pulse, read cut 3 edges in: stale reg_ack 1 at the edge that takes the read of 0180 (10 errors)
