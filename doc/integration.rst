@@ -110,7 +110,7 @@ interface       input setup    input hold     output setup    output hold
 ``pl_``         +296.4 ps      +24.1 ps       +516.8 ps       +48.7 ps
 ``jd_``         +278.8 ps      +24.9 ps       +427.9 ps       +63.5 ps
 ``mr_``         +138.0 ps      +35.4 ps       +384.7 ps       +44.7 ps
-``reg_``        +2,907.7 ps    +29.4 ps       +4,553.6 ps     +43.6 ps
+``reg_``        +2,906.7 ps    +29.4 ps       +4,553.3 ps     +43.6 ps
 =============== ============== ============== =============== ===============
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
