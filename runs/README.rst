@@ -25,6 +25,7 @@ release 1.0                 4a427f8 sign-off    +168.9    0        +21.7      0 
 hold repair, working build  f0c1fc2 sign-off    +132.7    0        +22.8      0         0     8,588.0
 release 1.1                 8021d3b sign-off    +132.7    0        +22.8      0         0     8,588.0
 reset-length ECO, working   64e15bd sign-off    +132.6    0        +22.8      0         0     8,588.1
+release 1.2                 888a7c9 sign-off    +132.6    0        +22.8      0         0     8,588.1
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The sign-off rows give the sign-off command's slack over both modes and all
@@ -35,8 +36,8 @@ Records: threads.rst (the size rule and the choice of ``THREADS``), own-checks.r
 (each own check failing on a broken input), first-full-pass.rst, final-pass.rst and
 second-pass.rst, boundary-check.rst (timing through the views against flat),
 release-1.0.rst, hold-repair.rst (where the hold repair of release 1.0 stood, the
-attempts that removed it, and the figures before and after), release-1.1.rst and
-reset-length-eco.rst (the functional ECO of release 1.2: cause, the bench run
+attempts that removed it, and the figures before and after), release-1.1.rst,
+release-1.2.rst and reset-length-eco.rst (the functional ECO of release 1.2: cause, the bench run
 before and after, mutants of the changed line, the ECO stage and its frozen
 figures). The run on c9cd195 failed only the die area goal and the record
 of figures (second-pass.rst).
