@@ -13,6 +13,7 @@
     "rtl/rxe_payload_loader.sv",
     "rtl/rxe_job_dispatch.sv",
     "rtl/rxe_report_queue.sv",
+    "rtl/rxe_revision_bit.sv",
     "rtl/rxe_reg_port.sv",
     "rtl/rxe_reg_core.sv",
     "rtl/rxe_counters.sv",

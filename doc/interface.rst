@@ -69,7 +69,8 @@ The host then drops ``reg_req``, and the block drops ``reg_ack`` at a later edge
 The next request may start once ``reg_ack`` is 0. Addresses are byte addresses of
 32-bit registers, and bits 1:0 are ignored.
 
-Requests to the ID and status registers are answered in the ``reg_clk`` domain.
+Requests to the ID, status and revision registers are answered in the ``reg_clk``
+domain; writes to them are acknowledged and change nothing.
 Every other address is core-side: the request crosses into the core, which copies
 the address, direction and data into its own flops when it takes the request and
 works only from that copy.
@@ -83,6 +84,7 @@ address           access side    contents
 0x0000            R      reg     ID, 0x52584531
 0x0004            R      reg     bit 0: core in reset; bits 12:8: ``THREADS``
 0x0008            RW     core    scratch, reset 0
+0x0010            R      reg     bits 7:0: revision of the layout (below); bits 31:8 read 0
 0x000C            W      core    bit 0 = 1 clears every counter; reads 0
 0x0100 + 0x40p    R      core    counters of pipe ``p``, table below
 0x0180 to 0x0188  R      core    engine counters, table below
@@ -96,6 +98,18 @@ A write of a high half writes ``{reg_wdata, staged low half}`` to word ``n``
 (0 to 511). One staging register serves every word and both pipes, and the low
 half's own ``n`` is not used. Writes to 0x2000 + 8n and 0x3000 + 8n also stage the
 low half. Bytecode reads return 0. Any other address reads 0 and ignores writes.
+
+Revision
+~~~~~~~~
+
+The revision register reads the revision of the layout, an 8-bit number. Release
+2.1 reads 0x01. Each metal-only change of a layout (a change that keeps the base
+layers: the same cells in the same places) increments it by one, so that software
+can tell the metal revisions of one base apart; a new base may set it afresh. Each
+bit comes from a pair of tie cells, one of each value, and a metal-only change
+connects the bit to the other cell of its pair. The revision register is answered
+in the ``reg_clk`` domain like ID and status, so it can be read while the core is
+in reset.
 
 ============ ======================================================================
 offset       counter (32 bits, wraps)
@@ -183,14 +197,39 @@ Access after a reset
 ~~~~~~~~~~~~~~~~~~~~
 
 The host may start a register access at the first rising edge of ``reg_clk`` at
-which ``reg_rst_n`` is high, or at which ``rst_n`` is high after a core reset. With
-``clk`` at 800 MHz and ``reg_clk`` at 100 MHz, ``reg_ack`` rises within 12 rising
-edges of ``reg_clk`` after that edge, for ID and status as for core-side
-addresses, and for a pulse of any length. A request that the host holds through a
-core reset is bound the same way, from that edge. Most of that time is the reset synchronizer, the port's settling count
-of three edges, the core's hold of 32 ``clk`` cycles after its own reset, and the
-two synchronizers of the request and done levels. The settling count is not a
-latency that the host can rely on, only the bound is. The bench asserts the bound
-with ``clk`` at 800 MHz only. With ``clk`` at 900 MHz the core's part of that time
-is shorter and the ``reg_clk`` part is unchanged, but the bound is not asserted
-there.
+which ``reg_rst_n`` is high, or at which ``rst_n`` is high after a core reset.
+``reg_ack`` rises within B rising edges of ``reg_clk`` after that edge, for ID,
+status and revision as for core-side addresses, and for a pulse of any length. A
+request that the host holds through a core reset is bound the same way, from that
+edge. The settling count is not a latency that the host can rely on, only the
+bound is.
+
+B is the larger of two sums, each a part in ``reg_clk`` edges and a part in ``clk``
+cycles, with T the ``clk`` period and R the ``reg_clk`` period:
+
+- After a register port reset, B_port = 11 + ceil(8 T / R). The ``reg_clk`` part is
+  the reset synchronizer (2 edges), the release of the port's logic one edge later
+  (1), the settling count (3), the launch (1), the done synchronizer (2) and the
+  acknowledge flop (1), 10 edges, and one edge more for a done level that an access
+  cut short by the reset leaves high, which restarts the settling count. The ``clk``
+  part is the request synchronizer (2 cycles), the start (1), the three run cycles
+  and the done flop (1), with one cycle for the phase of ``clk`` to ``reg_clk``: 8
+  cycles.
+- After a core reset, B_core = 4 + ceil(40 T / R). The ``clk`` part is the core reset
+  synchronizer and release (3 cycles), the core's hold after its own reset (31),
+  the start, run and done cycles (5) and one cycle of phase: 40 cycles. The
+  ``reg_clk`` part is the done synchronizer (2), the acknowledge flop (1) and one
+  edge of phase. The port's own path in that case, the status synchronizer of the
+  core reset (2 edges after the core's third cycle) and the launch, ends before the
+  core's hold does at both grades.
+
+======================= ========== ========== ========
+``clk`` / ``reg_clk``   B_port     B_core     B
+======================= ========== ========== ========
+1.25 ns / 10 ns         12         9          12
+1.111 ns / 10 ns        12         9          12
+======================= ========== ========== ========
+
+The bench asserts B, computed from the periods that it runs at, on the first access
+after every reset that it checks; the longest measured at 1.25 ns before release 2.1
+was 11 edges, after a register port reset of one edge.

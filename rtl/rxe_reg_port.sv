@@ -1,4 +1,4 @@
-// Register port in the reg_clk domain. ID and status are answered here. For a
+// Register port in the reg_clk domain. ID, status and revision are answered here. For a
 // core-side address the port loads the holding flops and raises the request
 // level, and when the core's done level comes back it takes the read data and
 // raises reg_ack. After its own reset the port launches nothing until it has
@@ -32,6 +32,21 @@ module rxe_reg_port #(
 );
 
   localparam logic [31:0] ID = 32'h5258_4531;
+
+  // Revision number of the layout. Each bit comes from a wrapper of two tie cells,
+  // so that a metal-only change can set it; every such change increments it.
+  localparam int REVISION_BITS = 8;
+  localparam logic [REVISION_BITS-1:0] REVISION = 8'h01;
+
+  logic [REVISION_BITS-1:0] revision;
+
+  for (genvar i = 0; i < REVISION_BITS; i++) begin : g_revision
+    rxe_revision_bit #(
+      .VALUE (REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
 
   logic done;
   logic core_in_reset;
@@ -86,9 +101,11 @@ module rxe_reg_port #(
   logic        launch;
   logic        finish;
 
-  assign is_local = (reg_addr[15:3] == 13'd0);
+  // ID at 0x0000, status at 0x0004, revision at 0x0010
+  assign is_local = (reg_addr[15:3] == 13'd0) || (reg_addr[15:2] == 14'd4);
   assign status = {19'd0, 5'(THREADS), 7'd0, core_in_reset};
-  assign local_value = reg_addr[2] ? status : ID;
+  assign local_value = reg_addr[4] ? {{(32 - REVISION_BITS){1'b0}}, revision}
+                     : reg_addr[2] ? status : ID;
 
   assign waiting = request & ~reg_ack & ~request_level;
   assign answer_local = waiting & is_local;

@@ -1,4 +1,4 @@
-# rxe: sign-off configuration of the flat block, release 2.0 (the 900 MHz grade)
+# rxe: sign-off configuration of the flat block, release 2.1 (the 900 MHz grade)
 include = "signoff/rxe.limits.toml"
 design = "design.json"
 
@@ -74,3 +74,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# Faults of this project
+[[fault]]
+patch = "tests/faults/revision_bit.patch"
+fails = "bench"

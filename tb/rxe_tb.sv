@@ -104,6 +104,7 @@ module rxe_tb;
   localparam int A_STATUS    = 'h0004;
   localparam int A_SCRATCH   = 'h0008;
   localparam int A_CLEAR     = 'h000C;
+  localparam int A_REVISION  = 'h0010;
   localparam int A_PIPE      = 'h0100;
   localparam int A_ROWS      = 'h0180;
   localparam int A_JOBS      = 'h0184;
@@ -113,6 +114,7 @@ module rxe_tb;
   localparam int A_HIGH_P1   = 'h2004;
   localparam int A_HIGH_BOTH = 'h3004;
   localparam logic [31:0] ID_VALUE = 32'h52584531;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0001;
 
   // Run state
   string         test_name;
@@ -501,25 +503,54 @@ module rxe_tb;
     end
   endtask
 
-  // Access after a reset: reg_ack within 12 reg_clk edges of the first edge out of reset
-  localparam int ACCESS_BOUND = 12;
+  // Access after a reset: reg_ack within B reg_clk edges of the first edge out of reset, with B
+  // from the periods as the interface specification gives it in "Access after a reset"
+  function automatic int edges_for_cycles(int cycles);
+    longint clk_ps;
+    longint reg_ps;
+    // Whole picoseconds, so that an exact ratio is not rounded up by one
+    clk_ps = longint'(period_ns * 1000.0);
+    reg_ps = longint'(reg_period_ns * 1000.0);
+    return int'((cycles * clk_ps + reg_ps - 1) / reg_ps);
+  endfunction
+
+  function automatic int access_bound_port();
+    return 11 + edges_for_cycles(8);
+  endfunction
+
+  function automatic int access_bound_core();
+    return 4 + edges_for_cycles(40);
+  endfunction
+
+  function automatic int access_bound();
+    return (access_bound_port() > access_bound_core()) ? access_bound_port() : access_bound_core();
+  endfunction
+
+  int     access_checks;
+  longint access_worst;
+  int     access_worst_bound;
+  string  access_worst_what;
 
   task automatic check_access_bound(string what, longint edges, bit presented, bit show = 1);
+    int bound;
+    bound = access_bound();
     if (show) begin
-      $display("access bound, %s: reg_ack %0d reg_clk edges after the first edge", what, edges);
-    end
-    // The bound holds for clk at 800 MHz and reg_clk at 100 MHz only.
-    if (period_ns != 1.25 || reg_period_ns != 10.0) begin
-      $display("access bound, %s: not checked with clk at %0.3f ns and reg_clk at %0.3f ns",
-               what, period_ns, reg_period_ns);
-      return;
+      $display("access bound, %s: reg_ack %0d reg_clk edges after the first edge, bound %0d", what,
+               edges, bound);
     end
     if (!presented) begin
       fail($sformatf("access bound, %s: the access was not presented at the first edge", what));
     end
-    if (edges > ACCESS_BOUND) begin
+    if (edges > bound) begin
       fail($sformatf("access bound, %s: reg_ack %0d reg_clk edges after the first edge, more than %0d",
-                     what, edges, ACCESS_BOUND));
+                     what, edges, bound));
+    end
+    // Worst is the least margin, since a run may change the periods and so the bound
+    access_checks++;
+    if (access_checks == 1 || bound - edges < access_worst_bound - access_worst) begin
+      access_worst = edges;
+      access_worst_bound = bound;
+      access_worst_what = what;
     end
   endtask
 
@@ -644,6 +675,7 @@ module rxe_tb;
     repeat (6) @(negedge clk);
     judging = 1;
     reg_expect(A_ID, ID_VALUE, "ID register");
+    reg_expect(A_REVISION, REVISION_VALUE, "revision register");
     waited = 0;
     forever begin
       reg_read32(A_STATUS, status);
@@ -667,6 +699,10 @@ module rxe_tb;
   task automatic conclude();
     wait_cycles(4);
     $display("run %s took %0d cycles", test_name, cycle);
+    if (access_checks > 0) begin
+      $display("access bound: %0d accesses checked, worst %0d reg_clk edges of %0d (%s)",
+               access_checks, access_worst, access_worst_bound, access_worst_what);
+    end
     if (rxe_log::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -769,16 +805,24 @@ module rxe_tb;
     logic [63:0] word_both;
     logic [63:0] word_twice;
     int tags [$];
+    int unmapped [$];
 
     // Registers
+    unmapped = '{'h0014, 'h0018, 'h0090, 'h0FFC, 'h8010};
     reg_expect(A_SCRATCH, 0, "scratch after reset");
     reg_write32(A_SCRATCH, 32'hA5C3_0F96);
     reg_expect(A_SCRATCH, 32'hA5C3_0F96, "scratch");
-    reg_write32('h0010, 32'hFFFF_FFFF);
-    reg_expect('h0010, 0, "unmapped register");
-    reg_expect('h0FFC, 0, "unmapped register");
+    foreach (unmapped[i]) begin
+      reg_write32(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 0, "unmapped register");
+    end
     reg_write32(A_ID, 0);
     reg_expect(A_ID, ID_VALUE, "ID after a write");
+    reg_write32(A_REVISION, 32'hFFFF_FFFF);
+    reg_expect(A_REVISION, REVISION_VALUE, "revision after a write of ones");
+    reg_write32(A_REVISION, 0);
+    reg_expect(A_REVISION, REVISION_VALUE, "revision after a write of zeros");
+    reg_expect(A_REVISION + 3, REVISION_VALUE, "revision with address bits 1:0 set");
     reg_expect(A_CLEAR, 0, "counter clear register");
     reg_expect(A_SCRATCH + 1, 32'hA5C3_0F96, "scratch with address bits 1:0 set");
 
@@ -1532,6 +1576,7 @@ module rxe_tb;
     core_reset_enter();
     #60;
     reg_expect(A_ID, ID_VALUE, "ID during a core reset");
+    reg_expect(A_REVISION, REVISION_VALUE, "revision during a core reset");
     reg_read32(A_STATUS, value);
     if (value[0] !== 1'b1) begin
       fail($sformatf("STATUS during a core reset reads %h", value));
@@ -1646,6 +1691,15 @@ module rxe_tb;
     core_reset_leave();
     reg_expect(A_SCRATCH, 0, "scratch read right after the core reset");
     check_access_bound("scratch read after a core reset", reg_ack_edge - core_rise_reg_edge,
+                       reg_req_at_core_rise);
+
+    // C2: a revision read in the first cycle after the reset ends
+    core_reset_enter();
+    #200;
+    @(posedge reg_clk);
+    core_reset_leave();
+    reg_expect(A_REVISION, REVISION_VALUE, "revision read right after the core reset");
+    check_access_bound("revision read after a core reset", reg_ack_edge - core_rise_reg_edge,
                        reg_req_at_core_rise);
     start_traffic(8, 24);
     wait_cycles(2000);
@@ -1865,6 +1919,10 @@ module rxe_tb;
     reg_expect(A_ID, ID_VALUE, "ID read right after the register port reset");
     check_access_bound("ID read after a register port reset", reg_ack_edge - reg_rise_edge,
                        reg_req_at_rise);
+    reg_reset_pulse(6);
+    reg_expect(A_REVISION, REVISION_VALUE, "revision read right after the register port reset");
+    check_access_bound("revision read after a register port reset", reg_ack_edge - reg_rise_edge,
+                       reg_req_at_rise);
 
     stop_traffic();
     wait_idle("register port reset run");
@@ -1969,10 +2027,9 @@ module rxe_tb;
           cut_read(k, test ? 1 : 4, A_ROWS, rows, A_SCRATCH, scratch, edges, presented);
         end
         counts = {counts, $sformatf(" %0d", edges)};
-        if (!test) begin
-          check_access_bound($sformatf("read after a reset %0d edges into a read", k), edges,
-                             presented, 0);
-        end
+        check_access_bound($sformatf("read after a reset %0d edges into a read%s", k,
+                                     test ? string'(" in test mode") : string'("")),
+                           edges, presented, 0);
       end
       $display("cut reads, %s, clk %0.2f ns, reg_clk %0.2f ns later: reg_ack after%s edges",
                test ? "test mode" : "functional mode", period_ns, step_ns * round, counts);
@@ -2104,19 +2161,22 @@ module rxe_tb;
   endtask
 
   // Register port reset low across low_edges rising edges of reg_clk, k edges into the cut
-  // access. The host drops reg_req with the pin and reads at the first edge with the pin high.
-  task automatic reg_cut(int k, int low_edges, bit write, logic [31:0] old_value,
-                         logic [31:0] new_value, output longint edges);
+  // access. The host drops reg_req with the pin and reads at the first edge with the pin high,
+  // the revision register first if revision_first is set.
+  task automatic reg_cut(int k, int low_edges, bit write, bit revision_first,
+                         logic [31:0] old_value, logic [31:0] new_value, output longint edges);
     string       what;
     logic [31:0] first;
     logic [31:0] second;
     longint      ack_edge;
+    longint      next_edge;
     longint      low;
     longint      high;
     longint      unused;
 
-    what = $sformatf("%0d-edge reg_rst_n pulse, %s cut %0d edges in", low_edges,
-                     write ? string'("write") : string'("read"), k);
+    what = $sformatf("%0d-edge reg_rst_n pulse, %s cut %0d edges in%s", low_edges,
+                     write ? string'("write") : string'("read"), k,
+                     revision_first ? string'(", revision first") : string'(""));
     start_cut(write, new_value);
     for (int e = 0; e < k; e++) begin
       @(negedge reg_clk);
@@ -2143,8 +2203,19 @@ module rxe_tb;
     reg_rst_n = 1;
 
     // First read and the next
+    if (revision_first) begin
+      present_read(A_REVISION);
+      finish_read(what, first, ack_edge, low, high);
+      if (first !== REVISION_VALUE) begin
+        fail($sformatf("%s: revision reads %h after the reset, expected %h", what, first,
+                       REVISION_VALUE));
+      end
+    end
     present_read(write ? A_SCRATCH : A_ROWS);
-    finish_read(what, first, ack_edge, low, high);
+    finish_read(what, first, next_edge, low, high);
+    if (!revision_first) begin
+      ack_edge = next_edge;
+    end
     edges = ack_edge - reg_rise_edge;
     check_access_bound(what, edges, reg_req_at_rise, 0);
     if (write) begin
@@ -2340,10 +2411,13 @@ module rxe_tb;
     start_traffic(8, 24);
     wait_cycles(400);
     for (int k = 0; k < 11; k++) begin
-      longint edges [2];
-      for (int write = 0; write < 2; write++) begin
+      longint edges [3];
+      // Read cut, write cut, and for the register port a cut whose first read is the revision
+      for (int variant = 0; variant < (core ? 2 : 3); variant++) begin
         logic [31:0] old_value;
         logic [31:0] new_value;
+        bit write;
+        write = (variant == 2) ? k[0] : variant[0];
         length_round++;
         old_value = 32'h5CA1_0000 + 32'(length_round);
         new_value = 32'hA5E1_0000 + 32'(length_round);
@@ -2352,13 +2426,14 @@ module rxe_tb;
         end
         reg_write32(A_SCRATCH, old_value);
         if (core) begin
-          core_cut(length_round, k, low_edges, write[0], old_value, new_value, edges[write],
+          core_cut(length_round, k, low_edges, write, old_value, new_value, edges[variant],
                    empty_tag, match_tag);
         end else begin
-          reg_cut(k, low_edges, write[0], old_value, new_value, edges[write]);
+          reg_cut(k, low_edges, write, variant == 2, old_value, new_value, edges[variant]);
         end
       end
-      counts = {counts, $sformatf(" %0d/%0d", edges[0], edges[1])};
+      counts = {counts, core ? $sformatf(" %0d/%0d", edges[0], edges[1])
+                             : $sformatf(" %0d/%0d/%0d", edges[0], edges[1], edges[2])};
     end
     if (empty_tag >= 0) begin
       wait_probes(empty_tag, match_tag, what);
@@ -2366,9 +2441,10 @@ module rxe_tb;
     stop_traffic();
     wait_idle(what);
     check_counters(what);
-    $display("cut accesses, %s low across %0d %s edge%s: reg_ack after%s edges (read/write)",
+    $display("cut accesses, %s low across %0d %s edge%s: reg_ack after%s edges (%s)",
              pin, low_edges, core ? string'("clk") : string'("reg_clk"),
-             (low_edges == 1) ? string'("") : string'("s"), counts);
+             (low_edges == 1) ? string'("") : string'("s"), counts,
+             core ? string'("read/write") : string'("read/write/revision first"));
   endtask
 
   task automatic test_reset_length();
@@ -2438,6 +2514,10 @@ module rxe_tb;
     reg_ack_time = 0;
     reg_ack_realtime = 0;
     reg_ack_edge = 0;
+    access_checks = 0;
+    access_worst = 0;
+    access_worst_bound = 0;
+    access_worst_what = "";
     reg_edges = 0;
     reg_rise_edge = 0;
     reg_req_at_rise = 0;
@@ -2470,6 +2550,8 @@ module rxe_tb;
       default:            watchdog_cycles = 400000;
     endcase
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("access bound %0d reg_clk edges (%0d after a register port reset, %0d after a core reset) with reg_clk at %0.3f ns",
+             access_bound(), access_bound_port(), access_bound_core(), reg_period_ns);
     start_run();
     case (test_name)
       "smoke":        test_smoke();
