@@ -34,6 +34,17 @@ set_keep_registers
 read_rtl -top rxe {*}$env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Revision bits
+# Both tie cells of each revision bit stay, the unread one too, and so does the bit's net, so that the
+# read logic keeps an input that a metal-only change can move to the other cell.
+set revision_cells [get_cells -hierarchical *g_revision*u_bit*u_*]
+if {[llength $revision_cells] != 16} {
+    puts stderr "synth.tcl: [llength $revision_cells] revision tie cells, expected 16"
+    exit 1
+}
+set_dont_touch $revision_cells
+set_dont_touch [get_nets -hierarchical *g_revision*u_bit*value]
+
 # Build
 synthesize -stages $out/stages
 
