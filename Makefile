@@ -152,6 +152,8 @@ $(BUILD)/final/rxe.odb: $(BUILD)/final/inputs.sha
 	$(call logged,IN_DB=$(BUILD)/eco/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
 	$(call logged,IN_DB=$@ SDC=$(SDC_FLOW) SPEF_SS=$(@D)/rxe_ss.spef SPEF_FF=$(@D)/rxe_ff.spef REPORT=$(@D)/clocks.rpt $(ROUTER) scripts/clock_report.tcl,$(@D)/clock_report.log)
 	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
+	$(call logged,DEF=$(@D)/rxe.def RECORD=$(BUILD)/place/spares.txt $(ROUTER) scripts/spare_check.tcl,$(@D)/spare_check.log)
+	tail -n 1 $(@D)/spare_check.log
 	$(call logged,DEF=$(@D)/rxe.def IMAGE=$(@D)/rxe.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(@D)/image.log)
 
 # GDS, merged with the cells' layout in KLayout. The macros have none and stay black boxes.

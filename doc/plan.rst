@@ -416,6 +416,82 @@ blockages or at least 14 um wide, since shorter rows get no taps.
 The grid is M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the
 block's supply pins on M9. Each macro gets M5 straps over its M4 supply stripes.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.1 the base layers carry spare cells and a revision number, so that a
+fix found after the base is fixed can be made in metal alone. The revision register
+(the interface specification, section Revision) reads eight bits, each from a pair
+of tie cells in its own wrapper (``rxe_revision_bit``). Synthesis and layout keep
+both cells and the bit's net (dont_touch), and placement puts each pair beside the
+first cell that reads the bit. A metal-only change moves the bit's readers to the
+other cell of its pair, and each such change increments the number.
+
+The spares sit in clusters of 13 cells. The mix follows the fixes that a late change
+in the control logic usually needs: a missing term in a condition, an inverted or
+extra qualifier on an enable, a choice between two sources, a toggle, a delayed copy
+of a flag. Those are the logic of the schedulers, the report queue, dispatch, the
+loader, the register port and core, and the counters.
+
+=========================== ===== =================================================
+cell                        count use in a fix
+=========================== ===== =================================================
+NAND2x1, NOR2x1             2, 2  a term added to or removed from a condition
+INVx2                       2     polarity, and the select of a multiplexer
+AO21x1, OA21x2              1, 1  an AND-OR or OR-AND term in one cell
+AO22x1                      1     2:1 multiplexer with an inverter on the select
+                                  (the kit has no multiplexer cell)
+XOR2x1                      1     toggle, compare, conditional inversion
+BUFx2                       1     a long reconnection, or a delay for hold
+SDFHx1 (RVT)                1     a delayed copy of a signal, a new state bit
+TIELOx1                     1     the cluster's tie net for all spare inputs
+=========================== ===== =================================================
+
+Every spare input is on its cluster's tie net, every gate output is open, and the
+gates and tie nets are dont_touch. Clusters and revision cells are placed FIRM, so
+no placement, tree, repair or legalization step moves them, and a check at the
+final stage compares them cell by cell with the placement stage's record.
+
+The spare flops are scan flops on a chain and leaves of a clock tree, with their
+data input tied. We chose that over a flop without a clock because an ECO then only
+moves the data input and adds loads to the output. The clock tree, its balance and
+the chain stay as they were, and full scan holds before and after the change. A
+flop without a clock would need a clock net added in metal, which changes the
+tree's skew in a way that nothing balanced. A flop that an ECO uses keeps its
+place in the chain. Its output is QN, so a new load that needs the true value takes
+a spare inverter. The spare flops in the west strip alternate between ``reg_clk``
+and ``clk``, since both domains' control logic sits there, and all other spare flops
+are on ``clk``. The tree builder does not accept a dont_touch flop, so the spare
+flops become dont_touch only after the tree and the chains are built.
+
+The cluster pitch comes from the wire that a reconnection adds. A fix takes a
+signal to a spare and the spare's output to the load, so two wires each up to the
+distance to the nearest cluster. On a square grid of pitch P that distance is at
+most P. An x1 gate at SS drives about 5 ps per fF, and the estimate for signal wire
+is 0.032 ohm and 0.173 fF per um, so a wire of length L adds about
+0.87 L + 0.0028 L^2 ps. We allow 60 ps for both wires together, a little over 5%
+of the 1.111 ns period and under the worst setup slack in the control logic, which
+gives P = 30 um. Near the control registers the grid is doubled: a 15 um cell
+of the grid that holds at least 24 control registers gets a cluster at their
+centre, unless one is already within 15 um. There two wires add at most about
+27 ps.
+
+No spare stands in a macro's halo, in the pin band in front of a macro's pins or in
+the channel between the two payload banks of a pipe, whose pins face each other
+across it. A grid point whose cluster finds no free row within half a pitch lies
+over a macro and is dropped.
+
+============================== =============================================
+figure                         release 2.1 (placement report)
+============================== =============================================
+clusters                       50 (30 on the base grid, 20 at control logic)
+spare cells                    650, 1.5% of the 43,317 synthesized cells
+spare flops                    50 (3 on ``reg_clk``)
+spare area                     72.2 um2
+spare leakage at TT            0.6 uW
+spare flops' clock power at TT about 75 uW at 900 MHz (estimate)
+============================== =============================================
+
 Timing budget
 -------------
 

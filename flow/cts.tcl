@@ -160,6 +160,13 @@ note "scan chains stitched again along the tree: [join [lmap chain $chains { lle
 note "                    $shared of $links stitches within one clock net, $removed buffers of the old stitches removed"
 estimate_parasitics -placement
 set sized [scan_size_launchers $route(hold_margin) $scan(size_reach)]
+
+# Spare flops are leaves of the tree now, and stay out of every repair from here on.
+foreach inst [$block getInsts] {
+  if {[string match "$spare(prefix)*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 note "                    $sized launching flops sized up for stitches within $scan(size_reach) ps of $route(hold_margin) ps hold"
 estimate_parasitics -placement
 lap "scan stitch"

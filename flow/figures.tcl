@@ -58,12 +58,19 @@ proc note_cells {} {
   set counts {}
   set cell_area 0.0
   set used_area 0.0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
     set area [master_area $master]
     set used_area [expr {$used_area + $area}]
     if {[$master isBlock] || [$master getName] eq $::tap_master} continue
+    if {[string match "$::spare(prefix)*" [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     set flavour LVT
     foreach name $::threshold_flavours {
@@ -78,7 +85,8 @@ proc note_cells {} {
   set cells [tcl::mathop::+ {*}[dict values $counts]]
   note ""
   note "cells               $cells, [format %.1f $cell_area] um2"
-  note "utilization         [format %.1f [expr {100 * $used_area / $core_area}]] %"
+  note "spares              $spares, [format %.1f $spare_area] um2"
+  note "utilization         [format %.1f [expr {100 * $used_area / $core_area}]] % with the spares"
   foreach flavour $::threshold_flavours {
     set count [expr {[dict exists $counts $flavour] ? [dict get $counts $flavour] : 0}]
     note [format "%-20s%d, %.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]

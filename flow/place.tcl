@@ -8,6 +8,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 set start_time [clock seconds]
 set_thread_count [env_or THREADS 4]
@@ -47,6 +48,12 @@ set_dont_use $held_cells
 keep_scan_flavour
 global_placement -timing_driven -density $place(density)
 lap "global placement"
+
+# Revision tie cells beside their readers, then the spare clusters, before the chains take in the spare flops
+spare_rows_init [spare_excluded_boxes]
+set revision_placed [revision_place]
+lassign [spare_create] spare_clusters spare_cells spare_area spare_flops
+lap "spares"
 set chains [scan_stitch]
 set chain_lengths [lmap chain $chains { llength $chain }]
 set chain_file [open $out_dir/scan_chains.txt w]
@@ -139,7 +146,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [master_area $master]
   set used_area [expr {$used_area + $area}]
-  if {[$master isBlock] || [$master getName] eq $tap_master} continue
+  if {[$master isBlock] || [$master getName] eq $tap_master || [spare_is $inst]} continue
   set cell_area [expr {$cell_area + $area}]
   set flavour LVT
   foreach name $threshold_flavours {
@@ -152,7 +159,9 @@ foreach inst [$block getInsts] {
 set cells [tcl::mathop::+ {*}[dict values $counts]]
 note ""
 note "cells               $cells, [format %.1f $cell_area] um2"
-note "utilization         [format %.1f [expr {100 * $used_area / $core_area}]] %"
+note "spares              $spare_cells in $spare_clusters clusters ($spare_flops flops), [format %.1f $spare_area] um2"
+note "revision tie cells  $revision_placed"
+note "utilization         [format %.1f [expr {100 * $used_area / $core_area}]] % with the spares"
 foreach flavour $threshold_flavours {
   set count [expr {[dict exists $counts $flavour] ? [dict get $counts $flavour] : 0}]
   note [format "%-20s%d, %.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
@@ -181,6 +190,7 @@ if {$place(congestion_estimate)} {
 }
 
 # Results
+spare_record $out_dir/spares.txt
 write_def $out_dir/rxe.def
 write_db $out_dir/rxe.odb
 write_verilog $out_dir/rxe.v

@@ -552,6 +552,8 @@ proc scan_size_launchers {margin reach} {
     if {[get_property $start is_port]} continue
     set inst [$block findInst [get_full_name [get_property $start instance]]]
     if {$inst eq "NULL" || ![scan_is_scan_flop $inst]} continue
+    # Spare flops keep their size, so that an ECO finds the cell that the plan lists.
+    if {[string match "$::spare(prefix)*" [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^SDFHx1(_.*)$} $master -> library]} continue
     set bigger [$db findMaster SDFHx2$library]

@@ -140,6 +140,36 @@ set place(setup_margin) 0
 set place(max_utilization) 80
 set place(congestion_estimate) 1
 
+# Spare cells
+# The mix follows the fixes that control logic takes: two-input gates, inverters, AND-OR and OR-AND forms,
+# AO22 with an inverter as the 2:1 multiplexer that the kit lacks, XOR, a buffer, and one scan flop. The
+# pitch keeps the wire that a reconnection adds within its budget (Spare cells in the plan).
+set spare(prefix) spare_
+set spare(gates) {
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  INVx2_ASAP7_75t_L 2
+  AO21x1_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+}
+set spare(flop) SDFHx1_ASAP7_75t_R
+set spare(tie) TIELOx1_ASAP7_75t_L
+set spare(tie_pin) L
+set spare(pitch) 30.0
+set spare(control_pitch) 15.0
+set spare(control_flops) 24
+set spare(control_patterns) {
+  u_reg_port.* u_reg_core.* u_counters.* u_dispatch.* u_loader.* u_reports.*
+  u_pipe*.running* u_pipe*.reporting* u_pipe*.in_flight* u_pipe*.job_ready_q* u_pipe*.job_onehot*
+  u_pipe*.bubble_q* u_pipe*.rr_above* u_pipe*.next_valid* u_pipe*.next_onehot* u_pipe*.next_above*
+  u_pipe*.rpt_*
+}
+set spare(revision_pattern) {u_reg_port.g_revision*.u_bit.u_*}
+set spare(revision_bits) 8
+
 # Clock tree
 # Clock wires are estimated on M5, and clock nets route on M5 to M7.
 set cts(wire_layer) M5
