@@ -12,7 +12,12 @@ SDC_FUNC := constraints/rxe_func.sdc
 SDC_SHIFT := constraints/rxe_shift.sdc
 SDC_FLOW := constraints/rxe_flow.sdc
 SIGNOFF_CONFIG := signoff/rxe.toml
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl scripts/*.tcl))
+# The metal-only ECO stage's scripts do not feed the base layout, so a change to them rebuilds nothing here.
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl scripts/revision_changes.tcl
+FLOW_SCRIPTS := $(sort $(filter-out $(METAL_ECO_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl)))
+# Revision number that the RTL gives, and its complement, which every bit takes with the tie pairs swapped
+RTL_REVISION := $(shell sed -n "s/.*localparam logic \[REVISION_BITS-1:0\] REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/0x\1/p" rtl/rxe_reg_port.sv)
+SWAPPED_REVISION := $(shell test -n "$(RTL_REVISION)" && printf '%02X' $$(( ~$(RTL_REVISION) & 255 )))
 
 include tools/tools.mk
 
@@ -152,7 +157,7 @@ $(BUILD)/final/rxe.odb: $(BUILD)/final/inputs.sha
 	$(call logged,IN_DB=$(BUILD)/eco/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
 	$(call logged,IN_DB=$@ SDC=$(SDC_FLOW) SPEF_SS=$(@D)/rxe_ss.spef SPEF_FF=$(@D)/rxe_ff.spef REPORT=$(@D)/clocks.rpt $(ROUTER) scripts/clock_report.tcl,$(@D)/clock_report.log)
 	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
-	$(call logged,DEF=$(@D)/rxe.def RECORD=$(BUILD)/place/spares.txt $(ROUTER) scripts/spare_check.tcl,$(@D)/spare_check.log)
+	$(call logged,DEF=$(@D)/rxe.def RECORD=$(BUILD)/place/spares.txt CHAINS=$(BUILD)/cts/scan_chains.txt REVISION=$(RTL_REVISION) $(ROUTER) scripts/spare_check.tcl,$(@D)/spare_check.log)
 	tail -n 1 $(@D)/spare_check.log
 	$(call logged,DEF=$(@D)/rxe.def IMAGE=$(@D)/rxe.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(@D)/image.log)
 
@@ -273,8 +278,41 @@ port-margins-final: $(FINAL)/rxe.odb
 	    cat $(FINAL)/port_margins_$$corner.rpt; \
 	done
 
+# Equivalence of the final netlist with every revision pair swapped against the RTL with the complemented
+# revision. Each bit's logic ends at its own read data flop, so this and the proof of the layout as built
+# cover every value that metal can give the revision.
+SWAPPED := $(BUILD)/revision-swapped
+SWAPPED_RTL = $(addprefix $(SWAPPED)/rtl/,$(notdir $(RTL)))
+
+.PHONY: equiv-revision
+equiv-revision: $(SWAPPED)/passed
+
+$(SWAPPED)/rtl/inputs.sha: FORCE
+	$(call hash_inputs,$(RTL),echo revision $(SWAPPED_REVISION))
+
+$(SWAPPED)/rtl/ready: $(SWAPPED)/rtl/inputs.sha
+	test -n "$(SWAPPED_REVISION)" || { echo "no revision found in rtl/rxe_reg_port.sv" >&2; exit 1; }
+	rm -f $(@D)/*.sv
+	cp $(RTL) $(@D)/
+	sed -i "s/REVISION = 8'h[0-9A-Fa-f][0-9A-Fa-f];/REVISION = 8'h$(SWAPPED_REVISION);/" $(@D)/rxe_reg_port.sv
+	grep -q "REVISION = 8'h$(SWAPPED_REVISION);" $(@D)/rxe_reg_port.sv
+	cp $< $@
+
+$(SWAPPED)/reference/rxe.v: $(SWAPPED)/rtl/ready $(BUILD)/platform/ready
+	mkdir -p $(@D)
+	$(call logged,$(call reference,$(@D),$(SWAPPED_RTL)),$(@D)/reference.log)
+
+$(SWAPPED)/inputs.sha: $(FINAL)/rxe.odb $(SWAPPED)/reference/rxe.v FORCE
+	$(call hash_inputs,$(FINAL)/rxe_revision_swapped.v $(SWAPPED)/reference/rxe.v $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
+
+$(SWAPPED)/passed: $(SWAPPED)/inputs.sha
+	rm -f $@
+	$(call logged,$(PROVE) $(@D)/run $(SWAPPED)/reference/rxe.v $(FINAL)/rxe_revision_swapped.v - $(PROVE_ARGS),$(@D)/prove.log)
+	cp $< $@
+	tail -n 1 $(@D)/prove.log
+
 own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final hold-report-final \
-           port-margins-final
+           port-margins-final equiv-revision
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed

@@ -9,6 +9,7 @@ source $flow_dir/figures.tcl
 source $flow_dir/clocks.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/hold_guards.tcl
+source $flow_dir/spares.tcl
 
 set start_time [clock seconds]
 set lap_time $start_time
@@ -61,6 +62,60 @@ foreach bterm [$block getBTerms] {
 }
 note "port buffers added: $port_buffers"
 
+# Output drivers at their ports
+# The timing view's output arc covers the port's driver and the net beyond it, and models a long net there
+# only roughly: with pl_ready's driver 70 um from its pin, flat timing read 19 ps later than the view. A
+# driver further than the reach from its pin moves next to it when every other load of the port's net is
+# within the reach of the pin too, and the port gets a buffer of its own at the pin otherwise.
+set core [$block getCoreArea]
+set reach [to_dbu $cts(port_driver_reach)]
+set port_drivers 0
+set port_outputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set driver ""
+  set far_loads 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      incr far_loads
+    }
+  }
+  if {$driver eq "" || [$driver getPlacementStatus] ne "PLACED"} continue
+  lassign [$driver getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} continue
+  if {$far_loads} {
+    # The port keeps its net and name, so that the netlist and the parasitics name the port's net alike. The
+    # driver and the other loads move to a net of their own in front of the buffer.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_buffer)] port_out_buffer_$port_outputs]
+    set inner_net [odb::dbNet_create $block port_out_net_$port_outputs]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
+    set driver $buffer
+    incr port_outputs
+  } else {
+    incr port_drivers
+  }
+  set master [$driver getMaster]
+  $driver setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y))}]
+  $driver setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+note "output drivers moved to their ports: $port_drivers, output ports given a buffer at the pin: $port_outputs"
+
 # Clock wires on upper layers
 set_wire_rc -clock -layer $cts(wire_layer)
 
@@ -77,6 +132,12 @@ foreach inst [block_instances] {
 }
 
 # Register trees
+# The tree builder refuses dont_touch sinks, so the spare flops are free until the chains are stitched again.
+foreach inst [$block getInsts] {
+  if {[spare_is $inst] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
   -max_sink_slew $cts(max_sink_slew) -apply_ndr none
 lap "register trees"
@@ -163,7 +224,7 @@ set sized [scan_size_launchers $route(hold_margin) $scan(size_reach)]
 
 # Spare flops are leaves of the tree now, and stay out of every repair from here on.
 foreach inst [$block getInsts] {
-  if {[string match "$spare(prefix)*" [$inst getName]]} {
+  if {[spare_is $inst]} {
     $inst setDoNotTouch 1
   }
 }
@@ -198,6 +259,8 @@ set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells $post_cts(hold_cells)]
 repair_timing -hold -hold_margin $post_cts(hold_margin) -max_utilization $post_cts(max_utilization) \
   -max_buffer_percent $post_cts(max_buffer_percent) -hold_missed_only
+set revision_pins [revision_hold_repair -placement -hold_margin $post_cts(hold_margin) \
+  -max_utilization $post_cts(max_utilization) -max_buffer_percent $post_cts(max_buffer_percent) -hold_missed_only]
 set_dont_use [get_lib_cells $post_cts(hold_cells)]
 release_port_buffers $guarded
 release_crossing_ends $crossing_ends

@@ -7,6 +7,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
 source $flow_dir/figures.tcl
 source $flow_dir/clocks.tcl
+source $flow_dir/spares.tcl
 
 set start_time [clock seconds]
 set lap_time $start_time
@@ -91,5 +92,31 @@ note ""
 note_clock_figures {clk reg_clk} {ss ff}
 note_cells
 lap "timing"
+
+# Timing and netlist with every revision pair swapped
+# The parasitics stay those of the layout as built. The tie nets carry constants, so the paths that the
+# swap opens run only on nets whose wiring the swap leaves as it is.
+set revision_pins [revision_swap]
+note ""
+note "revision pairs swapped, $revision_pins reader pins moved"
+set revision_worst {}
+foreach {label delay scene} {"setup at ss" max ss "hold at ss" min ss "hold at ff" min ff} {
+  set worst ""
+  dict for {clock figures} [slack_by_clock $delay $scene] {
+    set slack [lindex $figures 0]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  note [format "%-21s %8.1f ps" $label $worst]
+  lappend revision_worst $worst
+}
+note_worst_paths min ff 3
+write_verilog $out_dir/rxe_revision_swapped.v
+revision_swap
+lap "revision swapped"
 note "run time            [expr {[clock seconds] - $start_time}] s"
 close_report
+if {[tcl::mathfunc::min {*}$revision_worst] < 0} {
+  error "timing fails with the revision pairs swapped: [join $revision_worst {, }] ps"
+}

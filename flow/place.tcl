@@ -53,6 +53,7 @@ lap "global placement"
 spare_rows_init [spare_excluded_boxes]
 set revision_placed [revision_place]
 lassign [spare_create] spare_clusters spare_cells spare_area spare_flops
+spare_record $out_dir/spares.txt
 lap "spares"
 set chains [scan_stitch]
 set chain_lengths [lmap chain $chains { llength $chain }]
@@ -65,6 +66,13 @@ foreach chain $chains {
 close $chain_file
 global_placement -incremental -density $place(density)
 lap "scan stitch and update"
+
+# Spare flops are kept from repair, as the other spares are, until the tree builder needs them free.
+foreach inst [$block getInsts] {
+  if {[spare_is $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Electrical repair
 estimate_parasitics -placement
@@ -190,7 +198,6 @@ if {$place(congestion_estimate)} {
 }
 
 # Results
-spare_record $out_dir/spares.txt
 write_def $out_dir/rxe.def
 write_db $out_dir/rxe.odb
 write_verilog $out_dir/rxe.v

@@ -8,6 +8,7 @@ source $flow_dir/common.tcl
 source $flow_dir/figures.tcl
 source $flow_dir/clocks.tcl
 source $flow_dir/hold_guards.tcl
+source $flow_dir/spares.tcl
 
 set start_time [clock seconds]
 set lap_time $start_time
@@ -71,6 +72,8 @@ set guarded [guard_port_buffers $post_cts(port_setup_reserve)]
 set crossing_ends [guard_crossing_ends $post_cts(crossing_end_clocks)]
 unset_dont_use [get_lib_cells $post_cts(hold_cells)]
 repair_timing -hold -hold_margin $route(hold_margin) -max_utilization $post_cts(max_utilization) \
+  -max_buffer_percent $post_cts(max_buffer_percent) -hold_missed_only
+revision_hold_repair -global_routing -hold_margin $route(hold_margin) -max_utilization $post_cts(max_utilization) \
   -max_buffer_percent $post_cts(max_buffer_percent) -hold_missed_only
 set_dont_use [get_lib_cells $post_cts(hold_cells)]
 release_port_buffers $guarded

@@ -179,6 +179,7 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f
 set cts(max_skew) 25
 set cts(max_sink_slew) 50
 set cts(port_buffer) BUFx4_ASAP7_75t_L
+set cts(port_driver_reach) 10.0
 set cts(macro_clock_pin) clk
 # The macros take their clock from a branch of their own at the clock port, and the register tree waits
 # behind a few buffers, so that the macros lead the registers and their 50 ps input hold needs no buffers.
@@ -186,9 +187,10 @@ set cts(macro_root_buffer) BUFx24_ASAP7_75t_L
 set cts(macro_buffers) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts(register_delay_buffer) BUFx12_ASAP7_75t_L
 set cts(register_delay_stages_max) 8
-# The macros need a lead of 75 ps at the fast corner. The tree aims higher, for what routing changes.
+# The macros need a lead of 75 ps at the fast corner. The tree aims higher, for what routing changes: up to
+# 10 ps at FF on pipe 0's macro branch in release 2.1's runs.
 set cts(macro_lead_min) 75
-set cts(macro_lead_aim) 80
+set cts(macro_lead_aim) 88
 
 # Timing repair after the tree
 set post_cts(dont_use) {*_ASAP7_75t_R DFF*_SL SDF*_SL}

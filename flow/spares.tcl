@@ -103,8 +103,8 @@ proc spare_place {inst x y reach} {
   return 1
 }
 
-# Boxes kept free of spares: every macro with its halo and pin band, and the channels between macros whose
-# pins face each other, which carry the macros' own wires.
+# Boxes kept free of spares: every macro with its halo, and the pin band in front of its pins, which
+# carries the macro's own wires
 proc spare_excluded_boxes {} {
   set boxes {}
   set halo [to_dbu $::floorplan(halo)]
@@ -119,13 +119,6 @@ proc spare_excluded_boxes {} {
       set lx [expr {[$box xMin] - $band}]
     }
     lappend boxes [list $lx [expr {[$box yMin] - $halo}] $ux [expr {[$box yMax] + $halo}]]
-  }
-  foreach pipe {0 1} {
-    set low [[find_macro $pipe payload_lo] getBBox]
-    set high [[find_macro $pipe payload_hi] getBBox]
-    set lx [expr {min([$low xMax], [$high xMax])}]
-    set ux [expr {max([$low xMin], [$high xMin])}]
-    lappend boxes [list $lx [$low yMin] $ux [expr {[$low yMax] + $halo}]]
   }
   return $boxes
 }
@@ -185,14 +178,15 @@ proc spare_points {} {
   return $points
 }
 
-# Clock of a cluster's flop: the register port clock in the west strip, where its registers sit, for every
-# other cluster there, and the core clock elsewhere.
-proc spare_flop_clock {x index} {
+# Clock of a cluster's flop: in the west strip, where both clocks' control registers sit, the register port
+# clock and the core clock take turns, and elsewhere the core clock.
+proc spare_flop_clock {x} {
   set core [[ord::get_db_block] getCoreArea]
-  if {$x < [$core xMin] + [to_dbu $::floorplan(west_strip)] && $index % 2 == 0} {
-    return $::scan(reg_clock)
+  if {$x >= [$core xMin] + [to_dbu $::floorplan(west_strip)]} {
+    return $::scan(core_clock)
   }
-  return $::scan(core_clock)
+  incr ::spare_west_flops
+  expr {$::spare_west_flops % 2 ? $::scan(reg_clock) : $::scan(core_clock)}
 }
 
 proc spare_connect {inst pin net} {
@@ -214,6 +208,7 @@ proc spare_create {} {
   set flops 0
   set area 0.0
   set index 0
+  set ::spare_west_flops 0
   foreach point [spare_points] {
     lassign $point x y kind
     # A point whose tie cell finds no row in reach lies over a macro or an excluded box, and is dropped.
@@ -245,7 +240,7 @@ proc spare_create {} {
     set flop [odb::dbInst_create $block [$db findMaster $::spare(flop)] ${prefix}flop]
     spare_connect $flop D $tie_net
     spare_connect $flop SE $enable
-    spare_connect $flop CLK [[$block findBTerm [spare_flop_clock $x $index]] getNet]
+    spare_connect $flop CLK [[$block findBTerm [spare_flop_clock $x]] getNet]
     lappend members $flop
     incr flops
 
@@ -268,12 +263,8 @@ proc spare_create {} {
   list $clusters $cells $area $flops
 }
 
-# Revision tie cells beside the read logic
-# Both cells of a pair stand next to the first cell that reads the bit, and they and the bit's nets are
-# dont_touch, so that no repair buffers or moves them.
-proc revision_place {} {
-  set block [ord::get_db_block]
-  set placed 0
+# Revision pairs by wrapper, each as {tie-high cell, tie-low cell}
+proc revision_pairs {} {
   set pairs {}
   foreach inst [revision_cells] {
     set pair [join [lrange [split [plain_name [$inst getName]] .] 0 end-1] .]
@@ -283,20 +274,53 @@ proc revision_place {} {
     error "[dict size $pairs] revision bits found, expected $::spare(revision_bits)"
   }
   dict for {pair cells} $pairs {
-    if {[llength $cells] != 2} {
-      error "revision bit $pair has [llength $cells] tie cells"
+    set sorted [lsort -command {apply {{a b} {string compare [[$a getMaster] getName] [[$b getMaster] getName]}}} $cells]
+    if {[lmap inst $sorted { [$inst getMaster] getName }] ne {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}} {
+      error "revision bit $pair has cells [lmap inst $cells { [$inst getMaster] getName }]"
     }
+    dict set pairs $pair $sorted
+  }
+  return $pairs
+}
+
+proc revision_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Input pins on a net
+proc revision_readers {net} {
+  set readers {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend readers $iterm
+      }
+    }
+  }
+  return $readers
+}
+
+# Revision tie cells beside the read logic
+# Both cells of a pair stand next to the first cell that reads the bit, and they and both their nets are
+# dont_touch, so that no repair buffers or moves them.
+proc revision_place {} {
+  set placed 0
+  dict for {pair cells} [revision_pairs] {
     set reader ""
     foreach inst $cells {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        $net setDoNotTouch 1
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && $reader eq ""} {
-            set reader [$load getInst]
-          }
-        }
+      set net [revision_output_net $inst]
+      if {$net eq "NULL"} {
+        error "[$inst getName] drives no net"
+      }
+      $net setDoNotTouch 1
+      set readers [revision_readers $net]
+      if {[llength $readers] && $reader eq ""} {
+        set reader [[lindex $readers 0] getInst]
       }
     }
     if {$reader eq ""} {
@@ -314,16 +338,76 @@ proc revision_place {} {
   return $placed
 }
 
+# Every revision bit's readers moved to the other cell of its pair, as a metal-only change would move them.
+# Repair runs once with the pairs swapped, so that the paths that the other value opens meet hold too: with
+# the built value their tie cell holds the reading gate's other inputs at a constant, and timing skips them.
+proc revision_swap {} {
+  set moved 0
+  dict for {pair cells} [revision_pairs] {
+    lassign [lmap inst $cells { revision_output_net $inst }] high low
+    if {$high eq "NULL" || $low eq "NULL"} {
+      error "revision bit $pair lacks a net on one of its tie cells"
+    }
+    set from_high [revision_readers $high]
+    set from_low [revision_readers $low]
+    if {[llength $from_high] && [llength $from_low]} {
+      error "revision bit $pair has readers on both tie cells"
+    }
+    foreach net [list $high $low] {
+      $net setDoNotTouch 0
+    }
+    foreach iterm $from_high {
+      $iterm disconnect
+      $iterm connect $low
+      incr moved
+    }
+    foreach iterm $from_low {
+      $iterm disconnect
+      $iterm connect $high
+      incr moved
+    }
+    foreach net [list $high $low] {
+      $net setDoNotTouch 1
+    }
+  }
+  return $moved
+}
+
+# Hold repair with the revision pairs swapped, on the parasitics that the stage estimates
+proc revision_hold_repair {estimate args} {
+  set moved [revision_swap]
+  estimate_parasitics $estimate
+  repair_timing -hold {*}$args
+  revision_swap
+  estimate_parasitics $estimate
+  return $moved
+}
+
 # Spares and revision cells as they stand, one line each, sorted: name, master, x, y, orientation, status and
-# the nets on their pins
+# the nets on their pins. A spare flop's scan and clock pins are left out, since the chains and the tree
+# connect them later.
 proc spare_record {path} {
   set lines {}
   set revision [revision_cells]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![spare_is $inst] && [lsearch -exact $revision $inst] < 0} continue
     lassign [$inst getLocation] x y
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* [[$inst getMaster] getName]] && $pin in {SI SE CLK QN}} continue
+      set net [$iterm getNet]
+      lappend pins $pin=[expr {$net eq "NULL" ? "-" : [plain_name [$net getName]]}]
+      if {[lsearch -exact $revision $inst] >= 0 && $net ne "NULL"} {
+        set readers [lsort [lmap reader [revision_readers $net] {
+          format %s/%s [plain_name [[$reader getInst] getName]] [[$reader getMTerm] getName]
+        }]]
+        lappend pins readers=[join $readers ,]
+      }
+    }
     lappend lines [list [plain_name [$inst getName]] [[$inst getMaster] getName] $x $y [$inst getOrient] \
-      [$inst getPlacementStatus]]
+      [$inst getPlacementStatus] [lsort $pins]]
   }
   set handle [open $path w]
   puts $handle [join [lsort $lines] \n]

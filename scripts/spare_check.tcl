@@ -1,11 +1,14 @@
-# Checks the spare cells and revision tie cells of a layout against the record of the placement stage.
-# Environment: DEF (layout to check), RECORD (spares.txt of the placement stage), PLATFORM_DIR.
+# Checks the spare cells and revision tie cells of a layout against the record that placement wrote when it
+# placed them.
+# Environment: DEF (layout to check), RECORD (spares.txt of the placement stage), CHAINS (chain file),
+# REVISION (the revision that the readers must give, from the RTL), PLATFORM_DIR.
 # Prints PASS or FAIL for each check, the last line SPARE CHECK PASS or FAIL, and exits with 1 on a failure.
 
 set script_dir [file dirname [file normalize [info script]]]
 set flow_dir [file join [file dirname $script_dir] flow]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
+source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
 
 set failures 0
@@ -24,30 +27,37 @@ proc verdict {name problems {figure ""}} {
   }
 }
 
+proc read_lines {path} {
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  return $lines
+}
+
+set revision_expected [required_env REVISION]
+if {![string is integer -strict $revision_expected]} {
+  error "REVISION is not a number: $revision_expected"
+}
 read_platform_lefs [required_env PLATFORM_DIR]
 read_def [required_env DEF]
 set block [ord::get_db_block]
 
-# Same cells, masters and places as at placement
-set handle [open [required_env RECORD]]
+# Same cells, masters, places and nets as when placement put them down
 set expected {}
-foreach line [split [string trim [read $handle]] \n] {
-  if {[llength $line] != 6} {
+foreach line [read_lines [required_env RECORD]] {
+  if {[llength $line] != 7} {
     error "unparsed record line: $line"
   }
   dict set expected [lindex $line 0] [lrange $line 1 end]
 }
-close $handle
 if {[dict size $expected] == 0} {
   error "the record holds no cells"
 }
-set revision [revision_cells]
+set now_path [file join [file dirname [required_env DEF]] spares_now.txt]
+spare_record $now_path
 set found {}
-foreach inst [$block getInsts] {
-  if {![spare_is $inst] && [lsearch -exact $revision $inst] < 0} continue
-  lassign [$inst getLocation] x y
-  dict set found [plain_name [$inst getName]] \
-    [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+foreach line [read_lines $now_path] {
+  dict set found [lindex $line 0] [lrange $line 1 end]
 }
 set problems {}
 dict for {name figures} $expected {
@@ -62,80 +72,88 @@ dict for {name figures} $found {
     lappend problems "$name added"
   }
 }
-verdict unchanged $problems "([dict size $found] cells)"
+verdict unchanged $problems "([dict size $found] cells with their pins)"
 
 # Spare gates: every input on the cluster's tie net, no output loaded
-# Spare flops: data on the tie net, scan enable from its port, a clock from a clock port
-set gate_problems {}
-set flop_problems {}
+set problems {}
 set gates 0
-set flops 0
 foreach inst [$block getInsts] {
-  if {![spare_is $inst]} continue
+  if {![spare_is $inst] || [string match SDF* [[$inst getMaster] getName]]} continue
   set name [plain_name [$inst getName]]
-  regexp "^($spare(prefix)c\[0-9\]+_)" $name -> prefix
-  set tie_net ${prefix}tie_net
-  set master [[$inst getMaster] getName]
-  if {$master eq $spare(tie)} continue
-  if {$master eq $spare(flop)} {
-    incr flops
-    if {[plain_name [[[$inst findITerm D] getNet] getName]] ne $tie_net} {
-      lappend flop_problems "$name D is not on $tie_net"
-    }
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL"} {
-      lappend flop_problems "$name has no clock"
-    }
+  if {![regexp "^($spare(prefix)c\[0-9\]+_)" $name -> prefix]} {
+    lappend problems "$name is named outside any cluster"
     continue
   }
+  if {[[$inst getMaster] getName] eq $spare(tie)} continue
   incr gates
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || [plain_name [$net getName]] ne $tie_net} {
-        lappend gate_problems "$name/[[$iterm getMTerm] getName] is not on $tie_net"
+      if {$net eq "NULL" || [plain_name [$net getName]] ne "${prefix}tie_net"} {
+        lappend problems "$name/[[$iterm getMTerm] getName] is not on ${prefix}tie_net"
       }
     } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
-      lappend gate_problems "$name/[[$iterm getMTerm] getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
+      lappend problems "$name/[[$iterm getMTerm] getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
     }
   }
 }
-verdict spare_gates $gate_problems "($gates gates tied, outputs unloaded)"
-verdict spare_flops $flop_problems "($flops flops with tied data and a clock)"
+verdict spare_gates $problems "($gates gates tied, outputs unloaded)"
 
-# Revision pairs: one tie-high and one tie-low cell each, and the bit's readers on one of the two nets
-set pairs {}
-foreach inst $revision {
-  dict lappend pairs [join [lrange [split [plain_name [$inst getName]] .] 0 end-1] .] $inst
+# Spare flops: data on the tie net, scan enable from its port, a clock from a clock port, and a place in a
+# chain of that clock
+set chained {}
+set chain_clock {}
+foreach line [read_lines [required_env CHAINS]] {
+  if {![regexp {^chain ([0-9]+) ([0-9]+) (.*)$} $line -> index count names]} {
+    error "unparsed chain line: [string range $line 0 60]"
+  }
+  foreach name $names {
+    dict set chained $name $index
+  }
 }
 set problems {}
+set flops 0
+foreach inst [$block getInsts] {
+  if {![spare_is $inst] || ![string match SDF* [[$inst getMaster] getName]]} continue
+  incr flops
+  set name [plain_name [$inst getName]]
+  regexp "^($spare(prefix)c\[0-9\]+_)" $name -> prefix
+  if {[plain_name [[[$inst findITerm D] getNet] getName]] ne "${prefix}tie_net"} {
+    lappend problems "$name D is not on ${prefix}tie_net"
+  }
+  if {[scan_source [scan_pin_net $inst SE]] ne [list port $scan(enable_port)]} {
+    lappend problems "$name SE does not come from $scan(enable_port)"
+  }
+  set clock [scan_clock_port $inst]
+  if {$clock ni [list $scan(core_clock) $scan(reg_clock)]} {
+    lappend problems "$name has no clock from a clock port"
+  }
+  if {![dict exists $chained $name]} {
+    lappend problems "$name is in no scan chain"
+  } elseif {($clock eq $scan(reg_clock)) != ([dict get $chained $name] == $scan(chains) - 1)} {
+    lappend problems "$name on $clock sits in chain [dict get $chained $name]"
+  }
+}
+verdict spare_flops $problems "($flops flops with tied data, clocked and chained)"
+
+# Revision: the readers of each bit on one cell of its pair, giving the RTL's revision
+set problems {}
 set value 0
-dict for {pair cells} $pairs {
-  set masters [lsort [lmap inst $cells { [$inst getMaster] getName }]]
-  if {$masters ne [list TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L]} {
-    lappend problems "$pair has $masters"
-    continue
-  }
-  set loaded {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[llength [[$iterm getNet] getITerms]] > 1} {
-        lappend loaded [[$inst getMaster] getName]
-      }
-    }
-  }
-  if {[llength $loaded] != 1} {
-    lappend problems "$pair has readers on [llength $loaded] of its two nets"
+dict for {pair cells} [revision_pairs] {
+  lassign $cells high low
+  set on_high [llength [revision_readers [revision_output_net $high]]]
+  set on_low [llength [revision_readers [revision_output_net $low]]]
+  if {($on_high > 0) == ($on_low > 0)} {
+    lappend problems "$pair has $on_high readers on its tie-high cell and $on_low on its tie-low cell"
     continue
   }
   regexp {g_revision\[([0-9]+)\]} $pair -> bit
-  if {[string match TIEHI* [lindex $loaded 0]]} {
+  if {$on_high} {
     set value [expr {$value | (1 << $bit)}]
   }
 }
-if {[dict size $pairs] != $spare(revision_bits)} {
-  lappend problems "[dict size $pairs] pairs, expected $spare(revision_bits)"
+if {$value != $revision_expected} {
+  lappend problems [format "the tie cells give revision 0x%02X, the RTL 0x%02X" $value $revision_expected]
 }
 verdict revision $problems [format "(revision 0x%02X)" $value]
 
