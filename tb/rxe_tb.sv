@@ -1924,6 +1924,32 @@ module rxe_tb;
     check_access_bound("revision read after a register port reset", reg_ack_edge - reg_rise_edge,
                        reg_req_at_rise);
 
+    // Reads of the port's own registers raised while reg_rst_n is low, so that the port first
+    // sees them at the second edge with the pin low, at the last, or at the first with it high
+    for (int low_edges = 1; low_edges <= 6; low_edges++) begin
+      int    raise_edges [$];
+      string counts;
+      raise_edges = '{1};
+      if (low_edges > 2) begin
+        raise_edges.push_back(low_edges - 1);
+      end
+      if (low_edges > 1) begin
+        raise_edges.push_back(low_edges);
+      end
+      counts = "";
+      foreach (raise_edges[i]) begin
+        counts = {counts, $sformatf("%s after edge %0d:", (i == 0) ? string'("") : string'(","),
+                                    raise_edges[i])};
+        for (int which = 0; which < 3; which++) begin
+          longint edges;
+          read_in_reset(low_edges, raise_edges[i], which, edges);
+          counts = {counts, $sformatf(" %0d", edges)};
+        end
+      end
+      $display("reads in a %0d-edge reg_rst_n pulse, reg_ack edges after the pin rose (ID status revision),%s",
+               low_edges, counts);
+    end
+
     stop_traffic();
     wait_idle("register port reset run");
     cut_read_sweep();
@@ -1938,6 +1964,102 @@ module rxe_tb;
     repeat (edges) @(posedge reg_clk);
     #1;
     reg_rst_n = 1;
+  endtask
+
+  // A read of ID, status or revision raised just after the given rising edge of reg_clk of a
+  // pulse that is low across low_edges of them. The port is idle when the pin falls, so a reg_ack
+  // before the third edge with the pin high can only answer this read too early.
+  task automatic read_in_reset(int low_edges, int raise_edge, int which, output longint edges);
+    string       name;
+    string       what;
+    int          addr;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int          waited;
+
+    // Status defines bit 0 and bits 12:8 only, and the core runs through this pulse.
+    mask = '1;
+    case (which)
+      0: begin
+        name = "ID";
+        addr = A_ID;
+        value = ID_VALUE;
+      end
+      1: begin
+        name = "status";
+        addr = A_STATUS;
+        value = 32'(threads) << 8;
+        mask = 32'h0000_1F01;
+      end
+      default: begin
+        name = "revision";
+        addr = A_REVISION;
+        value = REVISION_VALUE;
+      end
+    endcase
+    what = $sformatf("%s read raised after edge %0d of a %0d-edge reg_rst_n pulse", name,
+                     raise_edge, low_edges);
+    edges = 0;
+
+    while (reg_busy) @(negedge reg_clk);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack %b before the pulse", what, reg_ack));
+    end
+    reg_rst_n = 0;
+    reg_req = 0;
+
+    // Pin low
+    for (int e = 1; e <= low_edges; e++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("%s: reg_ack %b at edge %0d with reg_rst_n low", what, reg_ack, e));
+      end
+      if (e == raise_edge) begin
+        reg_write = 0;
+        reg_addr = 16'(addr);
+        reg_req = 1;
+      end
+    end
+
+    // The pin rises after the request, before the next rising edge.
+    #(reg_period_ns / 4.0);
+    reg_rst_n = 1;
+
+    // Synchronizer edges
+    for (int e = 1; e <= 2; e++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("%s: reg_ack %b at edge %0d with reg_rst_n high, within the synchronizer's edges",
+                       what, reg_ack, e));
+      end
+    end
+
+    // Answer
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 40) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    edges = reg_edges - reg_rise_edge;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s: no reg_ack", what));
+    end else if ($isunknown(reg_rdata) || (reg_rdata & mask) !== value) begin
+      fail($sformatf("%s: read %h from %h, expected %h in the bits of %h", what, reg_rdata, addr,
+                     value, mask));
+    end
+    check_access_bound(what, edges, reg_req_at_rise, 0);
+    reg_req = 0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 10) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack stays high after the request", what));
+    end
+    no_late_ack(what);
   endtask
 
   // A read of one register cut by a register port reset that covers low_edges rising edges of
