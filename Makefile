@@ -378,6 +378,93 @@ handoff: views gds
 	! grep -q '^sign-off  ' $(HANDOFF)/MANIFEST || { echo "no sign-off verdict in build/signoff/report.json" >&2; exit 1; }
 	cat $(HANDOFF)/MANIFEST
 
+# Metal-only ECO on the final layout, in a build folder of its own
+# make metal-eco METAL_ECO_CHANGES=FILE applies a change list of "connect INSTANCE/PIN NET" lines to
+# build/rxe/final and routes only the changed nets. No cell is added, moved, resized or removed, fill included.
+METAL_ECO := build/rxe-metal-eco
+METAL_ECO_CHANGES ?=
+METAL_ECO_REVISION := 2
+METAL_ECO_PATCH := eco/revision-$(METAL_ECO_REVISION)/rtl.patch
+METAL_ECO_RTL := $(addprefix $(METAL_ECO)/,$(RTL))
+
+# The rehearsal and its proofs take the change list that the rehearsal writes.
+ifneq ($(filter metal-eco-rehearsal metal-eco-equiv,$(MAKECMDGOALS)),)
+METAL_ECO_CHANGES := $(METAL_ECO)/changes.txt
+endif
+
+.PHONY: metal-eco metal-eco-rehearsal metal-eco-equiv
+metal-eco: $(METAL_ECO)/final/rxe.gds
+
+$(METAL_ECO)/final/inputs.sha: $(BUILD)/final/rxe.odb $(METAL_ECO_CHANGES) FORCE
+	@test -n "$(METAL_ECO_CHANGES)" || { echo "metal-eco needs a change list: METAL_ECO_CHANGES=FILE" >&2; exit 1; }
+	$(call hash_inputs,$(BUILD)/final/rxe.def $(METAL_ECO_CHANGES) $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/metal_eco.tcl $(BUILD)/platform/ready,$(ROUTER_VERSION))
+
+$(METAL_ECO)/final/rxe.odb: $(METAL_ECO)/final/inputs.sha
+	$(call logged,IN_DEF=$(BUILD)/final/rxe.def CHANGES=$(METAL_ECO_CHANGES) SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/metal_eco.log flow/metal_eco.tcl,$(@D)/metal_eco.out)
+	sed -n -e '/^changes applied/,/in the routing session$$/p' -e '/^failing ends/p' $(@D)/metal_eco.rpt
+
+$(METAL_ECO)/gds/inputs.sha: $(METAL_ECO)/final/rxe.odb FORCE
+	$(call hash_inputs,$(METAL_ECO)/final/rxe.def flow/merge_gds.py $(BUILD)/platform/ready,klayout -v)
+
+$(METAL_ECO)/final/rxe.gds: $(METAL_ECO)/gds/inputs.sha
+	$(call logged,klayout -zz -rd def_file=$(METAL_ECO)/final/rxe.def -rd out_file=$@ -rd platform_dir=$(PLATFORM_DIR) -rd top=rxe -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd black_boxes='fakeram_.*' -r flow/merge_gds.py,$(METAL_ECO)/gds/merge.log)
+
+# Rehearsal: revision 2 on the final layout
+# The change list comes from the layout's tie cell pairs. The RTL copy carries the same revision, and its
+# netlist and design description are what the rehearsal's sign-off configuration judges the layout against.
+metal-eco-rehearsal: metal-eco $(METAL_ECO)/synth/rxe.v $(METAL_ECO)/design.json
+
+$(METAL_ECO)/changes.sha: $(BUILD)/final/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/rxe.def scripts/revision_changes.tcl $(BUILD)/platform/ready,echo revision $(METAL_ECO_REVISION) && $(ROUTER_VERSION))
+
+$(METAL_ECO)/changes.txt: $(METAL_ECO)/changes.sha
+	$(call logged,DEF=$(BUILD)/final/rxe.def REVISION=$(METAL_ECO_REVISION) OUT=$@ $(ROUTER) scripts/revision_changes.tcl,$(METAL_ECO)/revision_changes.log)
+	tail -n 1 $(METAL_ECO)/revision_changes.log
+
+$(METAL_ECO)/rtl/ready: $(RTL) $(METAL_ECO_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(RTL) $(@D)/
+	patch -p1 -s --no-backup-if-mismatch -d $(METAL_ECO) < $(METAL_ECO_PATCH)
+	touch $@
+
+$(eval $(call synthesis_rules,$(METAL_ECO),$(METAL_ECO_RTL),$(METAL_ECO)/rtl/ready))
+
+# The design description with the RTL copy, and every bench run told the revision that it must read
+$(METAL_ECO)/design.json: design.json $(METAL_ECO)/rtl/ready
+	python3 -c 'import json, sys; \
+	    folder, revision = sys.argv[1:]; \
+	    design = json.load(open("design.json")); \
+	    moved = lambda paths: [folder + "/" + path if path.startswith("rtl/") else path for path in paths]; \
+	    design["files"] = moved(design["files"]); \
+	    design["inc"] = moved(design["inc"]); \
+	    design["bench"]["plusargs"] = [entry + " +revision=" + revision for entry in design["bench"]["plusargs"]]; \
+	    sys.exit("no RTL file or bench run in design.json") if not (design["bench"]["plusargs"] and \
+	        any(path.startswith(folder) for path in design["files"])) else None; \
+	    print(json.dumps(design, indent=2))' $(METAL_ECO) $(METAL_ECO_REVISION) > $@
+
+# Equivalence of the rehearsal's netlists with its RTL copy: the synthesized one, and the final one after the
+# metal-only change
+metal-eco-equiv: $(METAL_ECO)/equiv-synth/passed $(METAL_ECO)/equiv-final/passed
+
+$(METAL_ECO)/equiv-synth/inputs.sha: $(METAL_ECO)/synth/rxe.v $(METAL_ECO)/reference/rxe.v FORCE
+	$(call hash_inputs,$(METAL_ECO)/synth/rxe.v $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/reference/rxe.findings $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
+
+$(METAL_ECO)/equiv-synth/passed: $(METAL_ECO)/equiv-synth/inputs.sha
+	rm -f $@
+	$(call logged,$(PROVE) $(@D)/run $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/synth/rxe.v $(METAL_ECO)/synth/stages $(PROVE_ARGS),$(@D)/prove.log)
+	cp $< $@
+	tail -n 1 $(@D)/prove.log
+
+$(METAL_ECO)/equiv-final/inputs.sha: $(METAL_ECO)/final/rxe.odb $(METAL_ECO)/reference/rxe.v FORCE
+	$(call hash_inputs,$(METAL_ECO)/final/rxe.v $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/reference/rxe.findings $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
+
+$(METAL_ECO)/equiv-final/passed: $(METAL_ECO)/equiv-final/inputs.sha
+	rm -f $@
+	$(call logged,$(PROVE) $(@D)/run $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/final/rxe.v - $(PROVE_ARGS),$(@D)/prove.log)
+	cp $< $@
+	tail -n 1 $(@D)/prove.log
+
 # Commands of the machine that the build needs
 .PHONY: tools-present
 tools-present:
