@@ -114,7 +114,6 @@ module rxe_tb;
   localparam int A_HIGH_P1   = 'h2004;
   localparam int A_HIGH_BOTH = 'h3004;
   localparam logic [31:0] ID_VALUE = 32'h52584531;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0001;
 
   // Run state
   string         test_name;
@@ -126,9 +125,39 @@ module rxe_tb;
   rxe_model      model;
   rxe_scoreboard sb;
   rxe_random     rng;
+  logic [31:0]   revision_value;
 
   function automatic void fail(string text);
     rxe_log::fail(text);
+  endfunction
+
+  // Expected revision
+  // The text is parsed here rather than with %d, which would read a typo as some number and
+  // let the run compare against it. Release 2.1 reads 1.
+  function automatic string take_revision();
+    string text;
+    int number;
+    revision_value = 32'h0000_0001;
+    if (!$value$plusargs("revision=%s", text)) begin
+      return $test$plusargs("revision") ? "+revision needs a decimal value, as in +revision=2" : "";
+    end
+    if (text.len() == 0) begin
+      return "+revision= gives no number";
+    end
+    number = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") begin
+        return $sformatf("+revision=%s is not a decimal number", text);
+      end
+      if (number <= 255) begin
+        number = number * 10 + (text[i] - "0");
+      end
+    end
+    if (number > 255) begin
+      return $sformatf("+revision=%s is outside 0 to 255", text);
+    end
+    revision_value = 32'(number);
+    return "";
   endfunction
 
   function automatic int pick(int count);
@@ -675,7 +704,7 @@ module rxe_tb;
     repeat (6) @(negedge clk);
     judging = 1;
     reg_expect(A_ID, ID_VALUE, "ID register");
-    reg_expect(A_REVISION, REVISION_VALUE, "revision register");
+    reg_expect(A_REVISION, revision_value, "revision register");
     waited = 0;
     forever begin
       reg_read32(A_STATUS, status);
@@ -819,10 +848,10 @@ module rxe_tb;
     reg_write32(A_ID, 0);
     reg_expect(A_ID, ID_VALUE, "ID after a write");
     reg_write32(A_REVISION, 32'hFFFF_FFFF);
-    reg_expect(A_REVISION, REVISION_VALUE, "revision after a write of ones");
+    reg_expect(A_REVISION, revision_value, "revision after a write of ones");
     reg_write32(A_REVISION, 0);
-    reg_expect(A_REVISION, REVISION_VALUE, "revision after a write of zeros");
-    reg_expect(A_REVISION + 3, REVISION_VALUE, "revision with address bits 1:0 set");
+    reg_expect(A_REVISION, revision_value, "revision after a write of zeros");
+    reg_expect(A_REVISION + 3, revision_value, "revision with address bits 1:0 set");
     reg_expect(A_CLEAR, 0, "counter clear register");
     reg_expect(A_SCRATCH + 1, 32'hA5C3_0F96, "scratch with address bits 1:0 set");
 
@@ -1576,7 +1605,7 @@ module rxe_tb;
     core_reset_enter();
     #60;
     reg_expect(A_ID, ID_VALUE, "ID during a core reset");
-    reg_expect(A_REVISION, REVISION_VALUE, "revision during a core reset");
+    reg_expect(A_REVISION, revision_value, "revision during a core reset");
     reg_read32(A_STATUS, value);
     if (value[0] !== 1'b1) begin
       fail($sformatf("STATUS during a core reset reads %h", value));
@@ -1698,7 +1727,7 @@ module rxe_tb;
     #200;
     @(posedge reg_clk);
     core_reset_leave();
-    reg_expect(A_REVISION, REVISION_VALUE, "revision read right after the core reset");
+    reg_expect(A_REVISION, revision_value, "revision read right after the core reset");
     check_access_bound("revision read after a core reset", reg_ack_edge - core_rise_reg_edge,
                        reg_req_at_core_rise);
     start_traffic(8, 24);
@@ -1920,7 +1949,7 @@ module rxe_tb;
     check_access_bound("ID read after a register port reset", reg_ack_edge - reg_rise_edge,
                        reg_req_at_rise);
     reg_reset_pulse(6);
-    reg_expect(A_REVISION, REVISION_VALUE, "revision read right after the register port reset");
+    reg_expect(A_REVISION, revision_value, "revision read right after the register port reset");
     check_access_bound("revision read after a register port reset", reg_ack_edge - reg_rise_edge,
                        reg_req_at_rise);
 
@@ -1994,7 +2023,7 @@ module rxe_tb;
       default: begin
         name = "revision";
         addr = A_REVISION;
-        value = REVISION_VALUE;
+        value = revision_value;
       end
     endcase
     what = $sformatf("%s read raised after edge %0d of a %0d-edge reg_rst_n pulse", name,
@@ -2328,9 +2357,9 @@ module rxe_tb;
     if (revision_first) begin
       present_read(A_REVISION);
       finish_read(what, first, ack_edge, low, high);
-      if (first !== REVISION_VALUE) begin
+      if (first !== revision_value) begin
         fail($sformatf("%s: revision reads %h after the reset, expected %h", what, first,
-                       REVISION_VALUE));
+                       revision_value));
       end
     end
     present_read(write ? A_SCRATCH : A_ROWS);
@@ -2582,6 +2611,8 @@ module rxe_tb;
   endtask
 
   initial begin
+    string revision_problem;
+
     // Every variable gets a value, since netlist runs start the bench's variables at random.
     rst_n = 0;
     reg_rst_n = 0;
@@ -2674,20 +2705,26 @@ module rxe_tb;
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     $display("access bound %0d reg_clk edges (%0d after a register port reset, %0d after a core reset) with reg_clk at %0.3f ns",
              access_bound(), access_bound_port(), access_bound_core(), reg_period_ns);
-    start_run();
-    case (test_name)
-      "smoke":        test_smoke();
-      "review":       test_review();
-      "limits":       test_limits();
-      "random":       test_random();
-      "backpressure": test_backpressure();
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "core_reset":   test_core_reset();
-      "reg_reset":    test_reg_reset();
-      "reset_length": test_reset_length();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    revision_problem = take_revision();
+    if (revision_problem != "") begin
+      fail(revision_problem);
+    end else begin
+      $display("expected revision %0d (0x%02h)", revision_value, revision_value[7:0]);
+      start_run();
+      case (test_name)
+        "smoke":        test_smoke();
+        "review":       test_review();
+        "limits":       test_limits();
+        "random":       test_random();
+        "backpressure": test_backpressure();
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "core_reset":   test_core_reset();
+        "reg_reset":    test_reg_reset();
+        "reset_length": test_reset_length();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     conclude();
   end
 
