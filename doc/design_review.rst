@@ -209,8 +209,8 @@ Release 2.1: revision register and spare cells
 Release 2.1 adds the revision register (the interface specification, section
 Revision) and 650 spare cells in 50 clusters (the specification, section Spare
 cells and metal-only changes). The change was reviewed on the final layout of
-347ca74 by working each case through its netlist, database and timing. None of the
-fixes below is made yet.
+347ca74 by working each case through its netlist, database and timing. The fixes
+landed in 431c468 and 4c9d22b, except where the last column says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,10 @@ fixes below is made yet.
        negative slack. A hold exception from the handshake inputs to
        ``reg_rdata``, with its reason, would also do. The specification says
        that a revision change is timed like any other change.
-     - None yet. Shown by timing the final layout (extracted SS and FF wires)
-       with each pair swapped in memory.
+     - Fixed as proposed, with all pairs swapped at once (each bit's logic ends
+       at its own flop). Final stage: setup and hold with the pairs swapped;
+       ``make metal-eco-rehearsal``: revision 2 with no failing end at SS or FF
+       (runs/metal-eco-rehearsal.rst).
    * - V2
      - A late fix in the aligner or in pipe 1's scheduler. Four of the six base
        grid points that were dropped lie in the two payload channels, not over a
@@ -257,7 +259,8 @@ fixes below is made yet.
        the channel's 25.3 um), at least three to a channel. The placement report
        gives the largest distance from a cell and from a control register to the
        nearest cluster, and the specification quotes those figures.
-     - None yet. Shown by the distances measured on the final layout.
+     - Clusters now stand in the channels (57 clusters). The largest distances
+       are not reported by the flow yet, and stay open.
    * - V3
      - The spare check misses the changes it is there for. Its record is
        written at the end of placement, after that stage's own repairs (8,411
@@ -280,8 +283,10 @@ fixes below is made yet.
        the failing runs to the record of own checks.
      - Layouts altered for the review: a gate moved by one site and a flop
        resized give SPARE CHECK FAIL and exit 1 (the resized flop is reported as
-       four faults of a gate), the changes above give SPARE CHECK PASS. None yet
-       in the project.
+       four faults of a gate), the changes above give SPARE CHECK PASS. Fixed
+       as proposed, but the readers are compared with the placement record
+       rather than the synthesized netlist; runs/own-checks.rst records the
+       check failing on bad layouts.
    * - V4
      - Nothing in the flow proves the read logic for the value that a metal
        change selects. A reader that is right only at the built value (C1 of
@@ -294,9 +299,10 @@ fixes below is made yet.
        against the RTL with the inverted value (0xFE for this release). Each
        bit's cone ends at its own ``reg_rdata`` flop, so the two proofs cover
        every value.
-     - None yet. Proofs run for the review: bit 2 swapped equals the RTL at
-       0x05, all pairs swapped equal it at 0xFE, the layout as built differs
-       from 0x05, and the altered reader fails as above.
+     - ``make equiv-revision`` (part of ``make signoff``). Proofs run for the
+       review: bit 2 swapped equals the RTL at 0x05, all pairs swapped equal it
+       at 0xFE, the layout as built differs from 0x05, and the altered reader
+       fails as above.
    * - V5
      - A spare flop taken for a new state bit. The spare check then fails by
        design (D off the tie net), so the ECO's final stage stops. The flop has
@@ -314,7 +320,8 @@ fixes below is made yet.
        enable from its cluster's gates, and a load on a long stitch goes through
        the cluster's BUFx2. Equivalence, with registers free, then maps the flop
        to the new RTL register.
-     - None yet.
+     - The rules are in the specification. The check does not take a list of
+       used spares yet, and no ECO has used a spare flop.
    * - V6
      - The specification says that the spare flops in the west strip alternate
        between ``reg_clk`` and ``clk``. The clock follows the cluster's index
@@ -324,7 +331,8 @@ fixes below is made yet.
        is about 40 um away beyond pipe 0's bytecode column.
      - low
      - Alternate by the west clusters' own count.
-     - None yet. Seen in the clocks of the final layout's spare flops.
+     - Final layout: chain 7 holds two spare flops of the three in the west
+       strip.
    * - V7
      - The interface specification's row for a register access during a core
        reset says that ID and status are answered, and the specification's
@@ -333,7 +341,7 @@ fixes below is made yet.
        resistance as 0.032 ohm per um, where the kit's value is 0.032 kohm per
        um (the 0.0028 L^2 ps term already uses that).
      - low
-     - Name the revision register in both places and correct the unit.
+     - Named in both places and in the integration notes; unit corrected.
      - bench ``test=core_reset`` reads the revision during a core reset and
        right after one (passed)
    * - V8
@@ -346,7 +354,9 @@ fixes below is made yet.
        of 1 to 6 edges and held. A copy of the bench with that loop gave no
        ``reg_ack`` with the pin low, ``reg_ack`` four edges after the first
        edge with the pin high (later when raised later) and the value 0x01.
-     - None yet in the bench.
+     - bench ``test=reg_reset``: ID, status and revision reads raised while the
+       pin is low, pulses of 1 to 6 edges (passed; failed on three planted
+       faults).
 
 The other cases held. A revision read during a core reset is answered in the
 ``reg_clk`` domain as usual, and after either reset within the bound (4 edges after

@@ -141,12 +141,13 @@ and may be low for any number of rising edges of its clock, one or more. A pulse
 shorter than four edges has the effect of one of four, and a pulse that spans no
 edge has none. At a core reset ``pl_ready``, ``jd_ready`` and ``mr_valid`` go low by the third
 rising edge of ``clk`` after ``rst_n`` falls, and all work in flight is dropped
-without reports; the register port keeps answering ID and status. At a register
+without reports; the register port keeps answering ID, status and revision. At a register
 port reset ``reg_ack`` goes low by the third rising edge of ``reg_clk`` after
 ``reg_rst_n`` falls, and the core keeps running. The host drops ``reg_req`` no later
 than it lowers ``reg_rst_n``, and may raise a new request from the next edge on. After either reset an access may start at the first edge at
-which the pin is high, and is acknowledged within 12 ``reg_clk`` edges, a bound that
-the bench asserts with ``clk`` at 800 MHz only. After a
+which the pin is high, and is acknowledged within 12 ``reg_clk`` edges at both
+grades (the interface specification, section Access after a reset, gives the bound
+for any period), a bound that the bench asserts at the period it runs at. After a
 register port reset of one edge ``reg_ack`` can still be 1 at that edge, from the
 abandoned access. It falls there, and the next ``reg_ack`` answers the new request.
 
@@ -156,9 +157,10 @@ Scan
 The tester sets ``test_mode`` to 1 with both clocks stopped and keeps it there for
 the whole test. Both reset synchronizers are then bypassed, so ``rst_n`` and
 ``reg_rst_n`` act at once and must be held high while the chains shift. With
-``scan_en`` at 1 the tester pulses ``clk`` and ``reg_clk`` together at 10 ns, 1,677
-times to load the longest chain; chains 0 to 6 on ``clk`` hold 1,676 or 1,677
-flops and chain 7 on ``reg_clk`` holds 84. ``scan_en`` at 0 and one pulse of the
+``scan_en`` at 1 the tester pulses ``clk`` and ``reg_clk`` together at 10 ns, 1,685
+times to load the longest chain; chains 0 to 6 on ``clk`` hold 1,684 or 1,685
+flops and chain 7 on ``reg_clk`` holds 86 (release 2.1). The chains include the
+spare flops, whose data inputs are tied low. ``scan_en`` at 0 and one pulse of the
 clocks capture. The SRAMs' chip enables are held off while ``scan_en`` is 1.
 ``scan_en`` is timed from its port with the 4 ns budget of the shift mode into both
 clocks' flops. Every scan flop has only an inverting output, so a bit inverts at

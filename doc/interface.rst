@@ -143,8 +143,8 @@ the same window
 a counter read while it counts     the value of some cycle between the request's
                                    arrival in the core and its acknowledge
 both pipes retire in one cycle     one report a cycle, alternating; order free
-a register access during a core    ID and status are answered. A core-side request
-reset                              that the core finished before its reset is
+a register access during a core    ID, status and revision are answered. A core-side
+reset                              request that the core finished before its reset is
                                    answered with that result; any other gets no
                                    ``reg_ack`` until the core has left reset, and is
                                    then carried out

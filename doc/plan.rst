@@ -368,8 +368,8 @@ and cannot answer the host's next request.
 
 A core reset alone drops every row, job and report in the core, without reports,
 and clears the counters; program words survive. The register port meanwhile keeps
-``reg_ack`` low for core-side addresses and forwards nothing, while the ID and
-status registers, which live in the ``reg_clk`` domain, stay readable. A register
+``reg_ack`` low for core-side addresses and forwards nothing, while the ID, status
+and revision registers, which live in the ``reg_clk`` domain, stay readable. A register
 port reset alone leaves the core running. A request that the core has already
 taken completes there with the address and data it took, and the register port
 forwards nothing new until the core has finished it.
@@ -468,7 +468,7 @@ The cluster pitch comes from the wire that a reconnection adds. A fix takes a
 signal to a spare and the spare's output to the load, so two wires each up to the
 distance to the nearest cluster. On a square grid of pitch P that distance is at
 most P. An x1 gate at SS drives about 5 ps per fF, and the estimate for signal wire
-is 0.032 ohm and 0.173 fF per um, so a wire of length L adds about
+is 0.032 kohm and 0.173 fF per um, so a wire of length L adds about
 0.87 L + 0.0028 L^2 ps. We allow 60 ps for both wires together, a little over 5%
 of the 1.111 ns period and under the worst setup slack in the control logic, which
 gives P = 30 um. Near the control registers the grid is doubled: a 15 um cell
@@ -476,20 +476,41 @@ of the grid that holds at least 24 control registers gets a cluster at their
 centre, unless one is already within 15 um. There two wires add at most about
 27 ps.
 
-No spare stands in a macro's halo, in the pin band in front of a macro's pins or in
-the channel between the two payload banks of a pipe, whose pins face each other
-across it. A grid point whose cluster finds no free row within half a pitch lies
-over a macro and is dropped.
+No spare stands in a macro's halo or in the pin band in front of a macro's pins,
+which carries the macro's own wires. The payload channels get clusters in their
+middle, 17.3 um of their 25.3 um, where the aligner's logic sits. A grid point
+whose cluster finds no free row within half a pitch lies over a macro and is
+dropped.
+
+Each bit of the revision is timed and proved at both values. Hold repair after the
+tree and on global routes runs a second time with every pair swapped, because with
+the built value the tie cell holds the reading gate's other inputs at a constant
+and timing skips the paths that the other value opens. Without that, the first
+increment failed hold at FF by up to 290 ps in the review. The final stage times
+the layout with every pair swapped and fails on a negative slack, and the netlist
+with every pair swapped is proved equal to the RTL with the complemented revision
+(0xFE for release 2.1). Each bit's logic ends at its own read data flop, so the
+proofs of both netlists cover every value that metal can give the revision.
+
+A metal-only change with spares follows a few rules. The change list names every
+spare that it uses, and the spare check is then given that list. A spare flop that
+becomes a state bit takes its synchronous reset and its enable from gates of its
+own cluster, since it has neither. Its output QN already drives the next flop's
+scan input, and some of those stitches are over 40 um long, so a functional load on
+a long stitch goes through the cluster's buffer. Scan shift and the chain file stay
+as they are, but capture takes the new logic, so test patterns are made again for
+the new revision.
 
 ============================== =============================================
-figure                         release 2.1 (placement report)
+figure                         release 2.1 (placement and final reports)
 ============================== =============================================
-clusters                       50 (30 on the base grid, 20 at control logic)
-spare cells                    650, 1.5% of the 43,317 synthesized cells
-spare flops                    50 (3 on ``reg_clk``)
-spare area                     72.2 um2
-spare leakage at TT            0.6 uW
-spare flops' clock power at TT about 75 uW at 900 MHz (estimate)
+clusters                       57
+spare cells                    741, 1.7% of the 43,317 synthesized cells
+spare flops                    57, 2 on ``reg_clk``
+spare area                     82.3 um2
+spare leakage at TT            0.7 uW
+spare flops' power at TT       about 0.1 mW at 900 MHz, mostly their clock
+                               pins (estimate, default activity)
 ============================== =============================================
 
 Timing budget

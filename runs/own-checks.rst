@@ -130,3 +130,54 @@ RTL that the target builds, the run failed as it must, and the target printed::
 
     [3563000] ERROR 1-edge reg_rst_n pulse, read cut 3 edges in: stale reg_ack 1 at the edge that takes the read of 0180
     BENCH FAIL 1-edge reg_rst_n pulse, read cut 3 edges in: stale reg_ack 1 at the edge that takes the read of 0180 (10 errors)
+
+Spare and revision check (release 2.1)
+--------------------------------------
+
+``scripts/spare_check.tcl`` compares every spare and revision tie cell of a layout,
+with its nets, against the record that placement writes when it puts them down, and
+holds the spare flops to the scan enable port, a clock port and the chain file, and
+the revision to the RTL's. On the working build of commit 4c9d22b, with the
+placement record and chain file of that build:
+
+===================================================== ======================================================
+input                                                 result
+===================================================== ======================================================
+the final DEF as built, ``REVISION=0x01``             ``SPARE CHECK PASS`` (757 cells, revision 0x01)
+``spare_c05_nand2_0`` moved by one site               ``FAIL unchanged: spare_c05_nand2_0 was ... 167184
+                                                      17010 ..., is ... 167238 17010 ...``, exit 1
+``spare_c05_flop`` SE moved onto its tie net          ``FAIL spare_flops: spare_c05_flop SE does not come
+                                                      from scan_en``, exit 1
+the final DEF as built, ``REVISION=0x02``             ``FAIL revision: the tie cells give revision 0x01,
+                                                      the RTL 0x02``, exit 1
+the metal-only rehearsal's DEF (revision 2),          four ``FAIL unchanged`` lines naming the moved
+``REVISION=0x01``                                     readers of bits 0 and 1, and ``FAIL revision: the tie
+                                                      cells give revision 0x02, the RTL 0x01``, exit 1
+===================================================== ======================================================
+
+An earlier version of the check, without nets in its record, passed a spare flop's
+scan enable moved onto its tie net and a revision of 0x05; the design review
+(finding V3) found that, and the version above fails both.
+
+Metal-only ECO stage
+--------------------
+
+``flow/metal_eco.tcl`` stopped on each of these change lists with an error naming
+the line: bad syntax, an unknown instance, an unknown pin, a supply net, a supply
+pin, a pin named twice and an empty list. With a test hook after the splice (in a
+scratch copy of the script), a fill cell moved and a held wire shortened gave one
+instance and one held net differing and 5 router violations, a via removed gave
+``open: no wire reaches _063172_/B1``, and a pin connected outside the list gave
+``spare_c00_buf_0/Y not in the change list``, each with exit 1 and no outputs
+written. ``scripts/revision_changes.tcl`` stopped on a missing pair, readers split
+over both cells of a pair, and ``REVISION`` of 300 or ``x``. These runs were made on
+release 2.0's and 2.1's final layouts before the stage was committed.
+
+Revision-bit fault
+------------------
+
+The sign-off configuration plants ``tests/faults/revision_bit.patch`` (revision 0x03
+for 0x01), which must fail the bench. In the sign-off run of commit 347ca74 the
+faults check passed, 1 of 1: the bench failed on the planted fault. By hand, the
+bench failed every run on revision 0x03 and 0x00 with ``revision register: read
+00000003 from 00000010, expected 00000001``.
