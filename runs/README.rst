@@ -35,13 +35,20 @@ release 1.2                 888a7c9 sign-off    +132.6    0        +22.8      0 
 900 MHz run F               e3b07e1 final STA   +56.8     0        +24.1      --        --    8,596.3
 900 MHz, working build      e3b07e1 sign-off    +62.8     0        +22.1      0         0     8,596.3
 release 2.0                 03009d9 sign-off    +62.8     0        +22.1      0         0     8,596.3
+2.1, first spares           347ca74 sign-off    +78.9     0        +23.1      0         0     8,724.4
+2.1, port drivers, lead 88  431c468 final STA   +35.9     0        +24.1      --        --    8,764.9
+2.1, working build          5c3c7dd sign-off    +70.2     0        +20.5      0         0     8,764.9
+metal-only rehearsal, rev 2 5c3c7dd metal ECO   +35.9     0        +24.1      --        0     8,764.9
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The rows marked *final STA* are the project's own timing of the final layout with
 ``scripts/timing_classes.tcl`` (functional mode, extracted parasitics, one corner a
 session). Runs A and B ran on the working tree on top of 9c79af2 with the first
 forms of the hold guards, and runs D and E on top of b4595b6 with the routing and
-guard changes that e3b07e1 commits; speed-grade.rst says what each held.
+guard changes that e3b07e1 commits; speed-grade.rst says what each held. The row
+*2.1, port drivers, lead 88* is the final stage's own timing (flow SDC) of that
+commit's build, and the rehearsal's row the metal-only ECO stage's own timing of its
+result; release-2.1.rst and metal-eco-rehearsal.rst give the sign-off figures.
 
 The sign-off rows give the sign-off command's slack over both modes and all
 corners on extracted parasitics, its DRC markers outside the rules that stock blocks
@@ -57,6 +64,8 @@ before and after, mutants of the changed line, the ECO stage and its frozen
 figures; its stage and patches are in release 1.2's commit), speed-grade-baseline.rst
 (release 1.2's layout timed at 1.111 ns, by path class), speed-grade.rst (the 900 MHz
 runs at their causes), clock-skew.rst (why skew grew after routing, and the routing
-change), release-2.0.rst (the release build of the 900 MHz grade). The run on c9cd195 failed only the die area goal and the record
+change), release-2.0.rst (the release build of the 900 MHz grade), release-2.1.rst (spare cells,
+the revision register and their release build) and metal-eco-rehearsal.rst (revision 2
+set in metal on a copy of release 2.1's layout; not a release). The run on c9cd195 failed only the die area goal and the record
 of figures (second-pass.rst).
 signoff.csv is written by the sign-off command's ``--record`` option, not by hand.

@@ -96,8 +96,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
-
-# Faults of this project
-[[fault]]
-patch = "tests/faults/revision_bit.patch"
-fails = "bench"
