@@ -60,10 +60,10 @@ Power
 -----
 
 VDD and VSS enter on M9 straps across the whole block, 17 pin shapes each. The
-static drop of the sustained workload is 0.59% on VDD and 0.60% on VSS at TT with
+static drop of the sustained workload is 0.71% on VDD and 0.60% on VSS at TT with
 ideal supplies on those pins, against a limit of 3% per rail. The limit covers the
 block alone: a level above that adds its own drop must share the 3% out between
-the levels, since the drops add. The workload draws 60.9 mW at TT with ``clk`` at
+the levels, since the drops add. The workload draws 61.1 mW at TT with ``clk`` at
 900 MHz, of which the SRAMs take 47.2 mW at their stated 1.69 mW for each 256x64 and
 2.82 mW for each 256x128 (1.5 and 2.5 mW at 800 MHz, scaled with the clock).
 
@@ -82,19 +82,19 @@ port's own wire; the views hold that wire, about 3.3 ps more on ``clk``.
 ==================================== ========= ========= =========
 figure                               SS        TT        FF
 ==================================== ========= ========= =========
-``clk`` mean arrival, port driven    388.4 ps  289.7 ps  234.6 ps
+``clk`` mean arrival, port driven    346.9 ps  259.2 ps  210.8 ps
 by BUFx4_ASAP7_75t_R
-``clk`` mean arrival, no driver      350.5 ps  --        215.3 ps
-``reg_clk`` mean arrival, port       67.4 ps   49.9 ps   40.5 ps
+``clk`` mean arrival, no driver      317.6 ps  --        196.6 ps
+``reg_clk`` mean arrival, port       78.0 ps   57.4 ps   46.1 ps
 driven by BUFx4_ASAP7_75t_R
-``reg_clk`` mean arrival, no driver  53.1 ps   --        33.6 ps
-``clk`` port registers, widest       13.9 ps   14.3 ps   14.2 ps
+``reg_clk`` mean arrival, no driver  57.7 ps   --        36.5 ps
+``clk`` port registers, widest       10.6 ps   9.5 ps    9.2 ps
 spread from that mean
-``reg_clk`` port registers, widest   1.5 ps    1.6 ps    1.7 ps
+``reg_clk`` port registers, widest   3.2 ps    2.2 ps    1.7 ps
 spread from that mean
 ==================================== ========= ========= =========
 
-The SRAM clock pins lead the register tree inside the block, by at least 87.8 ps at
+The SRAM clock pins lead the register tree inside the block, by at least 86.9 ps at
 FF, for the macros' input hold. The level above sees only the block's clock ports.
 
 Port margins
@@ -109,17 +109,26 @@ left out.
 =============== ============== ============== =============== ===============
 interface       input setup    input hold     output setup    output hold
 =============== ============== ============== =============== ===============
-``pl_``         +224.4 ps      +24.2 ps       +284.4 ps       +69.7 ps
-``jd_``         +184.8 ps      +26.9 ps       +239.9 ps       +69.2 ps
-``mr_``         +101.3 ps      +26.0 ps       +174.8 ps       +48.0 ps
-``reg_``        +3,381.2 ps    +32.8 ps       +3,947.7 ps     +51.5 ps
+``pl_``         +223.7 ps      +29.2 ps       +336.1 ps       +68.6 ps
+``jd_``         +158.0 ps      +31.2 ps       +267.3 ps       +74.2 ps
+``mr_``         +104.4 ps      +31.9 ps       +186.8 ps       +39.6 ps
+``reg_``        +2,862.0 ps    +25.5 ps       +3,835.6 ps     +41.8 ps
 =============== ============== ============== =============== ===============
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
 the few picoseconds that flat timing at the level above reads worse than the block
 alone. Output hold was also repaired against a single gate input of 0.5 fF, so a
 capture flop right at an output pin still meets hold: the boundary check reads at
-least +23.8 ps at FF there (``reg_rdata``).
+least +32.1 ps at FF there (``reg_rdata``). The register port's input setup is lower
+than in release 2.0 (+3,381.2 ps) because hold repair delays the read-data decode
+for every value that the revision can take in metal.
+
+Release 2.1 carries 741 spare cells (instances ``spare_*``, in clusters with their
+own tie cells) and the revision register (0x0010). The spares are in the netlists
+and the GDS with their inputs tied and their outputs open, and the 57 spare flops
+are on the scan chains. A later metal-only revision changes wiring only, keeps
+every cell and the block's abstract, and comes with its own hand-off set and
+revision number.
 
 Timing through the views
 ------------------------
