@@ -39,6 +39,7 @@ release 2.0                 03009d9 sign-off    +62.8     0        +22.1      0 
 2.1, port drivers, lead 88  431c468 final STA   +35.9     0        +24.1      --        --    8,764.9
 2.1, working build          5c3c7dd sign-off    +70.2     0        +20.5      0         0     8,764.9
 metal-only rehearsal, rev 2 5c3c7dd metal ECO   +35.9     0        +24.1      --        0     8,764.9
+release 2.1                 1ead283 sign-off    +70.2     0        +20.5      0         0     8,764.9
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The rows marked *final STA* are the project's own timing of the final layout with
