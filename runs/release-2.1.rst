@@ -170,7 +170,7 @@ are from ``scripts/clock_report.tcl`` on the final parasitics, cell counts and t
 threshold mix from the final stage's report, hold cells from the hold repair report.
 
 =================================== ======================= =======================
-figure                              release 2.0 (03009d9)   release 2.1 (RELEASE)
+figure                              release 2.0 (03009d9)   release 2.1 (1ead283)
 =================================== ======================= =======================
 core period                         1.111 ns                1.111 ns
 setup at SS, func / shift           +62.8 / +793.6 ps       +70.2 / +878.1 ps
