@@ -1,8 +1,4 @@
 # Spare cells and revision tie cells
-# Spares stand in clusters on a grid over the standard-cell rows, with more clusters where the control
-# registers sit. Each cluster has its own tie cell for the inputs, and the gates are dont_touch with their
-# tie net. Spare flops are scan flops on a clock port, so the tree builder takes them as leaves and the
-# chains take them in. Every spare and revision tie cell is FIRM, so that placement and repair leave it.
 
 proc spare_is {inst} {
   string match "$::spare(prefix)*" [$inst getName]

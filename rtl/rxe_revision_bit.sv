@@ -1,8 +1,4 @@
-// One bit of the revision number, for metal-only changes. The wrapper places one
-// tie-high and one tie-low cell of the kit and connects the bit to the one that
-// VALUE names. A metal-only change moves the bit's readers to the other cell's
-// output; no cell is added, moved or removed. Synthesis and layout keep both cells
-// (dont_touch), and layout places them beside the register port's read logic.
+// One bit of the revision number, from a pair of tie cells that metal can swap
 module rxe_revision_bit #(
   parameter bit VALUE = 1'b0
 ) (
