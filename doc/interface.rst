@@ -85,7 +85,8 @@ address           access side    contents
 0x0004            R      reg     bit 0: core in reset; bits 12:8: ``THREADS``
 0x0008            RW     core    scratch, reset 0
 0x0010            R      reg     bits 7:0: revision of the layout (below); bits 31:8 read 0
-0x000C            W      core    bit 0 = 1 clears every counter; reads 0
+0x000C            RW     core    counter control (below): bit 0 = 1 clears every counter;
+                                  bit 1 is the freeze bit, reset 0. Reads bit 1; bit 0 reads 0
 0x0100 + 0x40p    R      core    counters of pipe ``p``, table below
 0x0180 to 0x0188  R      core    engine counters, table below
 0x1000 + 8n       W      core    low half (bits 31:0) of a bytecode word, staged
@@ -103,7 +104,7 @@ Revision
 ~~~~~~~~
 
 The revision register reads the revision of the layout, an 8-bit number. Release
-2.1 reads 0x01. Each metal-only change of a layout (a change that keeps the base
+2.1 reads 0x01 and release 2.2, its first metal-only change, 0x02. Each metal-only change of a layout (a change that keeps the base
 layers: the same cells in the same places) increments it by one, so that software
 can tell the metal revisions of one base apart; a new base may set it afresh. Each
 bit comes from a pair of tie cells, one of each value, and a metal-only change
@@ -125,6 +126,39 @@ pipe + 0x14  write bubbles
 0x0188       reports sent
 ============ ======================================================================
 
+Counter control
+~~~~~~~~~~~~~~~
+
+From release 2.2 on, every write to 0x000C sets the freeze bit to bit 1 of the written
+word, and with bit 0 = 1 also clears every counter; a write of 0x3 clears and freezes,
+a write of 0x1 clears and unfreezes. While the freeze bit is 1 no counter counts:
+events that occur then are lost, not counted later, so a set of counter reads between
+a write that sets the bit and one that clears it is one snapshot. A read of 0x000C
+gives the freeze bit at bit 1 and 0 elsewhere. A core reset clears the bit; a register
+port reset leaves it. Release 2.1 ignores bit 1 and reads 0x000C as 0.
+
+Edges are rising edges of ``clk``. Let W be the edge at which the core takes the
+write, the edge at which it copies the request from the holding flops. With an idle
+core that is not holding off after a core reset, that is the third edge after the
+``reg_clk`` edge at which the port raises its request level, which is the ``reg_clk``
+edge after the first one that sees ``reg_req`` high (a synchronizer can make it one
+edge later where the edges nearly meet; a simulation without that effect sees the
+third edge). The core raises its done level at W + 4 and ``reg_ack`` rises at the
+third ``reg_clk`` edge after that, on the same terms.
+
+Each counter takes an event at an edge C: a report at the edge at which ``mr_valid``
+and ``mr_ready`` are both 1, a row or a job at the edge after the one at which its
+port's valid and ready are both 1, and the pipe events at the edge after the pipe
+raises them.
+
+- An event taken at C counts when the freeze bit is 0 after edge C. The bit takes its
+  written value at edge W + 1, so events taken at W and before follow the old value,
+  and events taken at W + 1 and after the new one.
+- A clear makes every counter 0 at edge W + 3. Events taken at W + 2 and before are
+  lost with it; events taken at W + 3 and after count, unless frozen.
+- A core reset clears the counters and the freeze bit together; events taken while
+  the core is in reset do not count.
+
 Requests that meet
 ------------------
 
@@ -142,6 +176,19 @@ a payload write and a compare on   cannot happen: the write waits for the jobs
 the same window
 a counter read while it counts     the value of some cycle between the request's
                                    arrival in the core and its acknowledge
+a counter read while frozen        the same value on every read, until a write to
+                                   0x000C or a core reset
+an event at the edge of a write    an event taken at W follows the old freeze bit,
+to 0x000C                          one taken at W + 1 the new one; with a clear, an
+                                   event taken at W + 2 is lost and one taken at
+                                   W + 3 counts unless frozen
+a clear and a freeze in one write  (0x3) every counter is 0 from W + 3 and stays 0
+                                   while frozen; events from W + 1 on are lost
+a core reset while frozen          counters and freeze bit are 0 after it; counting
+                                   resumes as after any core reset
+a register port reset while        the freeze bit keeps its value. A write to 0x000C
+frozen, or during a write to       that the core had taken completes in the core,
+0x000C                             as for any core-side request
 both pipes retire in one cycle     one report a cycle, alternating; order free
 a register access during a core    ID, status and revision are answered. A core-side
 reset                              request that the core finished before its reset is
