@@ -1,6 +1,6 @@
 # rxe build, from the platform copy to the hand-off set, and its checks
-# Release 2.0 is the 900 MHz grade, built from rtl/ through every stage. Release 1.2 (the 800 MHz grade)
-# is rebuilt from its own commit.
+# rtl/, tb/ and the flow build release 2.1's layout, which is checked against that release's manifest.
+# Release 2.2 is a metal-only change on it, with its RTL and bench patched in copies (eco/counter-freeze).
 
 BUILD := build/rxe
 FLOW_HOME ?= /opt/orfs/flow
@@ -12,12 +12,25 @@ SDC_FUNC := constraints/rxe_func.sdc
 SDC_SHIFT := constraints/rxe_shift.sdc
 SDC_FLOW := constraints/rxe_flow.sdc
 SIGNOFF_CONFIG := signoff/rxe.toml
-# The metal-only ECO stage's scripts do not feed the base layout, so a change to them rebuilds nothing here.
+# The metal-only ECO stage's scripts and the spare check do not feed the base layout, so a change to them
+# rebuilds nothing there.
 METAL_ECO_SCRIPTS := flow/metal_eco.tcl scripts/revision_changes.tcl
-FLOW_SCRIPTS := $(sort $(filter-out $(METAL_ECO_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl)))
+CHECK_SCRIPTS := scripts/spare_check.tcl scripts/spare_use.tcl
+FLOW_SCRIPTS := $(sort $(filter-out $(METAL_ECO_SCRIPTS) $(CHECK_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl)))
+# Layout, views, RTL and output folder that the own checks and the hand-off take; the release 2.2 targets
+# give them their own.
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
+CHAINS := $(BUILD)/cts/scan_chains.txt
+OWN := $(BUILD)
+OWN_RTL := rtl
+SWAP_RTL := $(RTL)
+REVISION_SOURCE := rtl/rxe_reg_port.sv
+SPARES_USED :=
+SIGNOFF_REPORT := build/signoff/report.json
 # Revision number that the RTL gives, and its complement, which every bit takes with the tie pairs swapped
-RTL_REVISION := $(shell sed -n "s/.*localparam logic \[REVISION_BITS-1:0\] REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/0x\1/p" rtl/rxe_reg_port.sv)
-SWAPPED_REVISION := $(shell test -n "$(RTL_REVISION)" && printf '%02X' $$(( ~$(RTL_REVISION) & 255 )))
+RTL_REVISION = $(shell sed -n "s/.*localparam logic \[REVISION_BITS-1:0\] REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/0x\1/p" $(REVISION_SOURCE))
+SWAPPED_REVISION = $(shell test -n "$(RTL_REVISION)" && printf '%02X' $$(( ~$(RTL_REVISION) & 255 )))
 
 include tools/tools.mk
 
@@ -27,7 +40,7 @@ export FLOW_HOME PLATFORM_DIR THREADS
 .DELETE_ON_ERROR:
 .PHONY: all platform synth reference equiv-synth floorplan place equiv-place sim bench early ci signoff clean FORCE
 
-all: equiv-synth equiv-place early equiv-final gds views
+all: equiv-synth equiv-place early equiv-final gds views base-check layout-2.2 equiv-2.2
 
 # Inputs by content
 # Each stage keeps the hashes of its inputs and rewrites that file only when they change. A stage
@@ -157,8 +170,6 @@ $(BUILD)/final/rxe.odb: $(BUILD)/final/inputs.sha
 	$(call logged,IN_DB=$(BUILD)/eco/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
 	$(call logged,IN_DB=$@ SDC=$(SDC_FLOW) SPEF_SS=$(@D)/rxe_ss.spef SPEF_FF=$(@D)/rxe_ff.spef REPORT=$(@D)/clocks.rpt $(ROUTER) scripts/clock_report.tcl,$(@D)/clock_report.log)
 	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
-	$(call logged,DEF=$(@D)/rxe.def RECORD=$(BUILD)/place/spares.txt CHAINS=$(BUILD)/cts/scan_chains.txt REVISION=$(RTL_REVISION) $(ROUTER) scripts/spare_check.tcl,$(@D)/spare_check.log)
-	tail -n 1 $(@D)/spare_check.log
 	$(call logged,DEF=$(@D)/rxe.def IMAGE=$(@D)/rxe.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(@D)/image.log)
 
 # GDS, merged with the cells' layout in KLayout. The macros have none and stay black boxes.
@@ -179,22 +190,27 @@ $(BUILD)/final/rxe.gds: $(BUILD)/gds/inputs.sha
 # functional ones without the input driving cell, which the level above supplies.
 views: $(BUILD)/views/rxe_ss.lib $(BUILD)/views/rxe_tt.lib $(BUILD)/views/rxe_ff.lib
 
-$(BUILD)/views/inputs.sha: $(BUILD)/final/rxe.odb FORCE
-	$(call hash_inputs,$(BUILD)/final/rxe.def $(BUILD)/final/rxe_ss.spef $(BUILD)/final/rxe_tt.spef $(BUILD)/final/rxe_ff.spef $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+# Usage: $(call views_rules,FINAL_FOLDER,VIEWS_FOLDER)
+define views_rules
+$(2)/inputs.sha: $(1)/rxe.odb FORCE
+	$$(call hash_inputs,$(1)/rxe.def $(1)/rxe_ss.spef $(1)/rxe_tt.spef $(1)/rxe_ff.spef $$(CONSTRAINTS) $$(FLOW_SCRIPTS) $$(BUILD)/platform/ready,$$(ROUTER_VERSION))
 
-$(BUILD)/views/rxe_func.sdc: $(BUILD)/views/inputs.sha
-	sed '/set_driving_cell/d' constraints/rxe_common.sdc > $(@D)/rxe_common.sdc
-	sed 's|^source constraints/rxe_common.sdc$$|source $(@D)/rxe_common.sdc|' $(SDC_FUNC) > $@
-	! grep -n 'constraints/rxe_common.sdc\|set_driving_cell' $@
+$(2)/rxe_func.sdc: $(2)/inputs.sha
+	sed '/set_driving_cell/d' constraints/rxe_common.sdc > $$(@D)/rxe_common.sdc
+	sed 's|^source constraints/rxe_common.sdc$$$$|source $$(@D)/rxe_common.sdc|' $$(SDC_FUNC) > $$@
+	! grep -n 'constraints/rxe_common.sdc\|set_driving_cell' $$@
 
-$(BUILD)/views/rxe_ss.lib: $(BUILD)/views/rxe_func.sdc
-	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_ss.spef CORNER=ss ABSTRACT=1 OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_ss.log flow/views.tcl,$(@D)/views_ss.out)
+$(2)/rxe_ss.lib: $(2)/rxe_func.sdc
+	$$(call logged,IN_DB=$(1)/rxe.odb SDC=$$< SPEF=$(1)/rxe_ss.spef CORNER=ss ABSTRACT=1 OUT_DIR=$$(@D) $$(ROUTER) -log $$(@D)/views_ss.log flow/views.tcl,$$(@D)/views_ss.out)
 
-$(BUILD)/views/rxe_tt.lib: $(BUILD)/views/rxe_func.sdc
-	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_tt.spef CORNER=tt OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_tt.log flow/views.tcl,$(@D)/views_tt.out)
+$(2)/rxe_tt.lib: $(2)/rxe_func.sdc
+	$$(call logged,IN_DB=$(1)/rxe.odb SDC=$$< SPEF=$(1)/rxe_tt.spef CORNER=tt OUT_DIR=$$(@D) $$(ROUTER) -log $$(@D)/views_tt.log flow/views.tcl,$$(@D)/views_tt.out)
 
-$(BUILD)/views/rxe_ff.lib: $(BUILD)/views/rxe_func.sdc
-	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$< SPEF=$(BUILD)/final/rxe_ff.spef CORNER=ff OUT_DIR=$(@D) $(ROUTER) -log $(@D)/views_ff.log flow/views.tcl,$(@D)/views_ff.out)
+$(2)/rxe_ff.lib: $(2)/rxe_func.sdc
+	$$(call logged,IN_DB=$(1)/rxe.odb SDC=$$< SPEF=$(1)/rxe_ff.spef CORNER=ff OUT_DIR=$$(@D) $$(ROUTER) -log $$(@D)/views_ff.log flow/views.tcl,$$(@D)/views_ff.out)
+endef
+
+$(eval $(call views_rules,$(BUILD)/final,$(BUILD)/views))
 
 # Equivalence of the placed netlist
 equiv-place: $(BUILD)/equiv-place/passed
@@ -217,16 +233,13 @@ sim:
 	$(SIMULATE) $(BENCH_FILES) --top rxe_tb +test=$(TEST) +seed=$(SEED)
 
 # Own checks: scan shift through every chain, and no unknown control output after reset
-FINAL := $(BUILD)/final
-VIEWS := $(BUILD)/views
-CHAINS := $(BUILD)/cts/scan_chains.txt
 
 .PHONY: scan-place xcheck-rtl xcheck-place
 scan-place: $(BUILD)/place/rxe.odb
 	$(SCAN_SIM) $(BUILD)/place/rxe.v $(BUILD)/place/scan_chains.txt $(BUILD)/scan-place
 
 xcheck-rtl:
-	$(XCHECK) rtl $(BUILD)/xcheck-rtl
+	$(XCHECK) $(OWN_RTL) $(OWN)/xcheck-rtl
 
 xcheck-place: $(BUILD)/place/rxe.odb
 	$(XCHECK) $(BUILD)/place/rxe.v $(BUILD)/xcheck-place
@@ -234,10 +247,10 @@ xcheck-place: $(BUILD)/place/rxe.odb
 # The same on the final layout, with its floorplan and memory map
 .PHONY: scan-final xcheck-final floorplan-final own-final
 scan-final: $(FINAL)/rxe.odb
-	$(SCAN_SIM) $(FINAL)/rxe.v $(CHAINS) $(BUILD)/scan-final
+	$(SCAN_SIM) $(FINAL)/rxe.v $(CHAINS) $(OWN)/scan-final
 
 xcheck-final: $(FINAL)/rxe.odb
-	$(XCHECK) $(FINAL)/rxe.v $(BUILD)/xcheck-final
+	$(XCHECK) $(FINAL)/rxe.v $(OWN)/xcheck-final
 
 floorplan-final: $(FINAL)/rxe.odb
 	$(call logged,DEF=$(FINAL)/rxe.def STAGE=final CHAINS=$(CHAINS) $(ROUTER) scripts/check_floorplan.tcl,$(FINAL)/check_floorplan.log)
@@ -245,14 +258,14 @@ floorplan-final: $(FINAL)/rxe.odb
 
 # Timing across the block's boundary: a small top timed through the timing view and flat, at SS and FF
 .PHONY: boundary-final
-boundary-final: views
-	mkdir -p $(BUILD)/boundary
+boundary-final: $(VIEWS)/rxe_ss.lib $(VIEWS)/rxe_ff.lib
+	mkdir -p $(OWN)/boundary
 	for corner in ss ff; do \
 	    CORNER=$$corner VIEW=$(VIEWS)/rxe_$$corner.lib NETLIST=$(FINAL)/rxe.v \
-	        SPEF=$(FINAL)/rxe_$$corner.spef REPORT=$(BUILD)/boundary/$$corner.rpt \
-	        $(ROUTER) scripts/boundary_check.tcl > $(BUILD)/boundary/$$corner.log 2>&1 \
-	        || { tail -n 30 $(BUILD)/boundary/$$corner.log; echo "failed: see $(BUILD)/boundary/$$corner.log"; exit 1; }; \
-	    tail -n 1 $(BUILD)/boundary/$$corner.log; \
+	        SPEF=$(FINAL)/rxe_$$corner.spef REPORT=$(OWN)/boundary/$$corner.rpt \
+	        $(ROUTER) scripts/boundary_check.tcl > $(OWN)/boundary/$$corner.log 2>&1 \
+	        || { tail -n 30 $(OWN)/boundary/$$corner.log; echo "failed: see $(OWN)/boundary/$$corner.log"; exit 1; }; \
+	    tail -n 1 $(OWN)/boundary/$$corner.log; \
 	done
 
 # Scan enable tree and its slack in the shift mode
@@ -281,19 +294,19 @@ port-margins-final: $(FINAL)/rxe.odb
 # Equivalence of the final netlist with every revision pair swapped against the RTL with the complemented
 # revision. Each bit's logic ends at its own read data flop, so this and the proof of the layout as built
 # cover every value that metal can give the revision.
-SWAPPED := $(BUILD)/revision-swapped
-SWAPPED_RTL = $(addprefix $(SWAPPED)/rtl/,$(notdir $(RTL)))
+SWAPPED := $(OWN)/revision-swapped
+SWAPPED_RTL = $(addprefix $(SWAPPED)/rtl/,$(notdir $(SWAP_RTL)))
 
 .PHONY: equiv-revision
 equiv-revision: $(SWAPPED)/passed
 
 $(SWAPPED)/rtl/inputs.sha: FORCE
-	$(call hash_inputs,$(RTL),echo revision $(SWAPPED_REVISION))
+	$(call hash_inputs,$(SWAP_RTL),echo revision $(SWAPPED_REVISION))
 
 $(SWAPPED)/rtl/ready: $(SWAPPED)/rtl/inputs.sha
-	test -n "$(SWAPPED_REVISION)" || { echo "no revision found in rtl/rxe_reg_port.sv" >&2; exit 1; }
+	test -n "$(SWAPPED_REVISION)" || { echo "no revision found in $(REVISION_SOURCE)" >&2; exit 1; }
 	rm -f $(@D)/*.sv
-	cp $(RTL) $(@D)/
+	cp $(SWAP_RTL) $(@D)/
 	sed -i "s/REVISION = 8'h[0-9A-Fa-f][0-9A-Fa-f];/REVISION = 8'h$(SWAPPED_REVISION);/" $(@D)/rxe_reg_port.sv
 	grep -q "REVISION = 8'h$(SWAPPED_REVISION);" $(@D)/rxe_reg_port.sv
 	cp $< $@
@@ -311,8 +324,15 @@ $(SWAPPED)/passed: $(SWAPPED)/inputs.sha
 	cp $< $@
 	tail -n 1 $(@D)/prove.log
 
-own-final: scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final hold-report-final \
-           port-margins-final equiv-revision
+# Spare cells and revision tie cells against the record that placement wrote; a change list given as
+# SPARES_USED names the spares that a metal-only change connected.
+.PHONY: spare-check-final
+spare-check-final: $(FINAL)/rxe.odb
+	$(call logged,DEF=$(FINAL)/rxe.def RECORD=$(BUILD)/place/spares.txt CHAINS=$(CHAINS) REVISION=$(RTL_REVISION) USED=$(SPARES_USED) $(ROUTER) scripts/spare_check.tcl,$(FINAL)/spare_check.log)
+	tail -n 1 $(FINAL)/spare_check.log
+
+own-final: spare-check-final scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final \
+           hold-report-final port-margins-final equiv-revision
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed
@@ -333,16 +353,18 @@ bench:
 early: $(BUILD)/place/rxe.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/rxe.def --out build/signoff-early
 
-# Whole sign-off: every stage from a clean checkout, the sign-off command on the final layout, then the own
-# checks and the hand-off set.
+# Whole sign-off: every stage from a clean checkout, the sign-off command and the own checks on release 2.1's
+# layout and on release 2.2's, then release 2.2's hand-off set.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # The own checks run even when the command fails, and either failure fails the target.
-signoff: views gds equiv-synth equiv-final
+signoff: views gds equiv-synth equiv-final base-check layout-2.2 equiv-2.2
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-final || status=1; \
-	$(MAKE) handoff || status=1; \
+	signoff run $(R22_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-2.2 || status=1; \
+	$(MAKE) own-2.2 || status=1; \
+	$(MAKE) handoff-2.2 || status=1; \
 	exit $$status
 
 # Hand-off set for chip integration, from the build in place. The manifest names the commit, the verdict of
@@ -352,7 +374,7 @@ HANDOFF_FILES := rxe.gds rxe.lef rxe.v rxe_power.v rxe_ss.spef rxe_tt.spef rxe_f
                  rxe_ff.lib rxe_func.sdc rxe_shift.sdc scan_chains.txt memory_map.csv
 
 .PHONY: handoff
-handoff: views gds
+handoff: $(VIEWS)/rxe_ss.lib $(VIEWS)/rxe_tt.lib $(VIEWS)/rxe_ff.lib $(FINAL)/rxe.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(FINAL)/rxe.gds $(FINAL)/rxe.v $(FINAL)/rxe_power.v $(HANDOFF)/
@@ -372,98 +394,170 @@ handoff: views gds
 	rm -rf $(HANDOFF)/work
 	{ echo "rxe hand-off set"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
-	  echo "sign-off $$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' build/signoff/report.json 2>/dev/null | head -n 1 || true) (build/signoff/report.json)"; \
+	  echo "sign-off $$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' $(SIGNOFF_REPORT) 2>/dev/null | head -n 1 || true) ($(SIGNOFF_REPORT))"; \
 	  echo ""; \
 	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $(HANDOFF)/MANIFEST
-	! grep -q '^sign-off  ' $(HANDOFF)/MANIFEST || { echo "no sign-off verdict in build/signoff/report.json" >&2; exit 1; }
+	! grep -q '^sign-off  ' $(HANDOFF)/MANIFEST || { echo "no sign-off verdict in $(SIGNOFF_REPORT)" >&2; exit 1; }
 	cat $(HANDOFF)/MANIFEST
 
-# Metal-only ECO on the final layout, in a build folder of its own
-# make metal-eco METAL_ECO_CHANGES=FILE applies a change list of "connect INSTANCE/PIN NET" lines to
-# build/rxe/final and routes only the changed nets. No cell is added, moved, resized or removed, fill included.
+# Metal-only ECO stage
+# Usage: $(call metal_eco_rules,FOLDER,CHANGE_LIST,PREREQUISITE). The stage applies a change list of
+# "connect INSTANCE/PIN NET" lines to the final layout in build/rxe/final and routes only the changed nets. No
+# cell is added, moved, resized or removed, fill included. It writes FOLDER/final, with the GDS.
+define metal_eco_rules
+$(1)/final/inputs.sha: $$(BUILD)/final/rxe.odb $(2) $(3) FORCE
+	$$(call hash_inputs,$$(BUILD)/final/rxe.def $(2) $$(CONSTRAINTS) $$(FLOW_SCRIPTS) $$(METAL_ECO_SCRIPTS) $$(BUILD)/platform/ready,$$(ROUTER_VERSION))
+
+$(1)/final/rxe.odb: $(1)/final/inputs.sha
+	$$(call logged,IN_DEF=$$(BUILD)/final/rxe.def CHANGES=$(2) SDC=$$(SDC_FLOW) OUT_DIR=$$(@D) $$(ROUTER) -log $$(@D)/metal_eco.log flow/metal_eco.tcl,$$(@D)/metal_eco.out)
+	sed -n -e '/^changes applied/,/in the routing session$$$$/p' -e '/^failing ends/p' -e '/^revision pairs swapped/,/^hold at ff/p' $$(@D)/metal_eco.rpt
+
+$(1)/gds/inputs.sha: $(1)/final/rxe.odb FORCE
+	$$(call hash_inputs,$(1)/final/rxe.def flow/merge_gds.py $$(BUILD)/platform/ready,klayout -v)
+
+$(1)/final/rxe.gds: $(1)/gds/inputs.sha
+	$$(call logged,klayout -zz -rd def_file=$(1)/final/rxe.def -rd out_file=$$@ -rd platform_dir=$$(PLATFORM_DIR) -rd top=rxe -rd lefs="$$(GDS_LEFS)" -rd gds_files="$$(GDS_CELLS)" -rd black_boxes='fakeram_.*' -r flow/merge_gds.py,$(1)/gds/merge.log)
+endef
+
+# Equivalence of a netlist with the reference of an RTL copy
+# Usage: $(call prove_rules,FOLDER,REFERENCE_FOLDER,NETLIST,STAGES)
+define prove_rules
+$(1)/inputs.sha: $(3) $(2)/rxe.v FORCE
+	$$(call hash_inputs,$(3) $(2)/rxe.v $(2)/rxe.findings $$(PROVE_SCRIPT),$$(EQUIVALENCE_VERSION))
+
+$(1)/passed: $(1)/inputs.sha
+	rm -f $$@
+	$$(call logged,$$(PROVE) $$(@D)/run $(2)/rxe.v $(3) $(4) $$(PROVE_ARGS),$$(@D)/prove.log)
+	cp $$< $$@
+	tail -n 1 $$(@D)/prove.log
+endef
+
+# make metal-eco METAL_ECO_CHANGES=FILE: any change list on the final layout, into build/rxe-metal-eco
 METAL_ECO := build/rxe-metal-eco
 METAL_ECO_CHANGES ?=
-METAL_ECO_REVISION := 2
-METAL_ECO_PATCH := eco/revision-$(METAL_ECO_REVISION)/rtl.patch
-METAL_ECO_RTL := $(addprefix $(METAL_ECO)/,$(RTL))
-
-# The rehearsal and its proofs take the change list that the rehearsal writes.
-ifneq ($(filter metal-eco-rehearsal metal-eco-equiv,$(MAKECMDGOALS)),)
-METAL_ECO_CHANGES := $(METAL_ECO)/changes.txt
+.PHONY: metal-eco
+metal-eco:
+	@test -n "$(METAL_ECO_CHANGES)" || { echo "metal-eco needs a change list: METAL_ECO_CHANGES=FILE" >&2; exit 1; }
+	$(MAKE) $(METAL_ECO)/final/rxe.gds
+ifneq ($(METAL_ECO_CHANGES),)
+$(eval $(call metal_eco_rules,$(METAL_ECO),$(METAL_ECO_CHANGES),))
 endif
 
-.PHONY: metal-eco metal-eco-rehearsal metal-eco-equiv
-metal-eco: $(METAL_ECO)/final/rxe.gds
+# Release 2.1's layout against its release
+# The rebuilt base must be release 2.1's layout file for file: the GDS, the final netlist and the chain file
+# carry the checksums of that release's hand-off manifest, as its run record lists them.
+RELEASE_2_1_RECORD := runs/release-2.1.rst
+.PHONY: base-check
+base-check: $(BUILD)/base-check/passed
 
-$(METAL_ECO)/final/inputs.sha: $(BUILD)/final/rxe.odb $(METAL_ECO_CHANGES) FORCE
-	@test -n "$(METAL_ECO_CHANGES)" || { echo "metal-eco needs a change list: METAL_ECO_CHANGES=FILE" >&2; exit 1; }
-	$(call hash_inputs,$(BUILD)/final/rxe.def $(METAL_ECO_CHANGES) $(CONSTRAINTS) $(FLOW_SCRIPTS) flow/metal_eco.tcl $(BUILD)/platform/ready,$(ROUTER_VERSION))
-
-$(METAL_ECO)/final/rxe.odb: $(METAL_ECO)/final/inputs.sha
-	$(call logged,IN_DEF=$(BUILD)/final/rxe.def CHANGES=$(METAL_ECO_CHANGES) SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/metal_eco.log flow/metal_eco.tcl,$(@D)/metal_eco.out)
-	sed -n -e '/^changes applied/,/in the routing session$$/p' -e '/^failing ends/p' $(@D)/metal_eco.rpt
-
-$(METAL_ECO)/gds/inputs.sha: $(METAL_ECO)/final/rxe.odb FORCE
-	$(call hash_inputs,$(METAL_ECO)/final/rxe.def flow/merge_gds.py $(BUILD)/platform/ready,klayout -v)
-
-$(METAL_ECO)/final/rxe.gds: $(METAL_ECO)/gds/inputs.sha
-	$(call logged,klayout -zz -rd def_file=$(METAL_ECO)/final/rxe.def -rd out_file=$@ -rd platform_dir=$(PLATFORM_DIR) -rd top=rxe -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd black_boxes='fakeram_.*' -r flow/merge_gds.py,$(METAL_ECO)/gds/merge.log)
-
-# Rehearsal: revision 2 on the final layout
-# The change list comes from the layout's tie cell pairs. The RTL copy carries the same revision, and its
-# netlist and design description are what the rehearsal's sign-off configuration judges the layout against.
-metal-eco-rehearsal: metal-eco $(METAL_ECO)/synth/rxe.v $(METAL_ECO)/design.json
-
-$(METAL_ECO)/changes.sha: $(BUILD)/final/rxe.odb FORCE
-	$(call hash_inputs,$(BUILD)/final/rxe.def scripts/revision_changes.tcl $(BUILD)/platform/ready,echo revision $(METAL_ECO_REVISION) && $(ROUTER_VERSION))
-
-$(METAL_ECO)/changes.txt: $(METAL_ECO)/changes.sha
-	$(call logged,DEF=$(BUILD)/final/rxe.def REVISION=$(METAL_ECO_REVISION) OUT=$@ $(ROUTER) scripts/revision_changes.tcl,$(METAL_ECO)/revision_changes.log)
-	tail -n 1 $(METAL_ECO)/revision_changes.log
-
-$(METAL_ECO)/rtl/ready: $(RTL) $(METAL_ECO_PATCH)
-	rm -rf $(@D)
+$(BUILD)/base-check/passed: $(BUILD)/final/rxe.gds $(RELEASE_2_1_RECORD)
 	mkdir -p $(@D)
-	cp $(RTL) $(@D)/
-	patch -p1 -s --no-backup-if-mismatch -d $(METAL_ECO) < $(METAL_ECO_PATCH)
-	touch $@
+	rm -f $@
+	for file in $(BUILD)/final/rxe.gds $(BUILD)/final/rxe.v $(BUILD)/cts/scan_chains.txt; do \
+	    expected=$$(sed -n "s/^ *\([0-9a-f]\{64\}\)  $$(basename $$file)\$$/\1/p" $(RELEASE_2_1_RECORD)); \
+	    actual=$$(sha256sum $$file | cut -d' ' -f1); \
+	    if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+	        echo "base check: $$file is $$actual, release 2.1 has '$$expected'" >&2; exit 1; \
+	    fi; \
+	    echo "base check: $$file equals release 2.1 ($$actual)"; \
+	done > $@.new
+	mv $@.new $@
+	cat $@
 
-$(eval $(call synthesis_rules,$(METAL_ECO),$(METAL_ECO_RTL),$(METAL_ECO)/rtl/ready))
+# Release 2.2: the counter freeze, a metal-only change on release 2.1's layout
+# eco/counter-freeze holds the RTL patch, the bench patch and the change list. The patches apply to copies of
+# rtl/, tb/ and tests/ in build/rxe-2.2; the change list goes onto the base's final layout once base-check
+# has passed. The revision lines of the list are those that scripts/revision_changes.tcl writes for
+# revision 2, which revision-changes-2.2 confirms.
+R22 := build/rxe-2.2
+R22_ECO := eco/counter-freeze
+R22_RTL := $(addprefix $(R22)/,$(RTL))
+R22_CHANGES := $(R22_ECO)/changes.txt
+R22_SIGNOFF_CONFIG := signoff/rxe_2_2.toml
+BENCH_TREE := $(sort $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.sv))
+# The bench run that carries the freeze checks takes the place of the run whose traffic it repeats first,
+# since the bench has twelve runs at most.
+R22_RUN_FROM := +test=random +seed=2
+R22_RUN_TO := +test=counter_freeze +seed=2
+R22_OWN := FINAL=$(R22)/final VIEWS=$(R22)/views OWN=$(R22) OWN_RTL=$(R22)/rtl SWAP_RTL="$(R22_RTL)" \
+           REVISION_SOURCE=$(R22)/rtl/rxe_reg_port.sv SPARES_USED=$(R22_CHANGES) \
+           SIGNOFF_REPORT=build/signoff-2.2/report.json
 
-# The design description with the RTL copy, and every bench run told the revision that it must read
-$(METAL_ECO)/design.json: design.json $(METAL_ECO)/rtl/ready
+.PHONY: sources-2.2 layout-2.2 equiv-2.2 own-2.2 handoff-2.2 bench-2.2 revision-changes-2.2
+sources-2.2: $(R22)/design.json
+
+$(R22)/sources/inputs.sha: FORCE
+	$(call hash_inputs,$(RTL) $(BENCH_TREE) $(R22_ECO)/rtl.patch $(R22_ECO)/bench.patch,true)
+
+$(R22)/sources/ready: $(R22)/sources/inputs.sha
+	rm -rf $(R22)/rtl $(R22)/tb $(R22)/tests
+	mkdir -p $(R22)/rtl $(R22)/tb/models $(R22)/tests/cases
+	cp $(RTL) $(R22)/rtl/
+	cp $(wildcard tb/*.sv) $(R22)/tb/
+	cp $(wildcard tb/models/*.sv) $(R22)/tb/models/
+	cp $(wildcard tests/cases/*.sv) $(R22)/tests/cases/
+	patch -p1 -s --no-backup-if-mismatch -d $(R22) < $(R22_ECO)/rtl.patch
+	patch -p1 -s --no-backup-if-mismatch -d $(R22) < $(R22_ECO)/bench.patch
+	cp $< $@
+
+# The design description with the copies, and every bench run told the revision that it must read
+$(R22)/design.json: design.json $(R22)/sources/ready
 	python3 -c 'import json, sys; \
-	    folder, revision = sys.argv[1:]; \
+	    folder, revision, old, new = sys.argv[1:]; \
 	    design = json.load(open("design.json")); \
-	    moved = lambda paths: [folder + "/" + path if path.startswith("rtl/") else path for path in paths]; \
+	    moved = lambda paths: [folder + "/" + path if path.split("/")[0] in ("rtl", "tb", "tests") else path for path in paths]; \
 	    design["files"] = moved(design["files"]); \
 	    design["inc"] = moved(design["inc"]); \
-	    design["bench"]["plusargs"] = [entry + " +revision=" + revision for entry in design["bench"]["plusargs"]]; \
-	    sys.exit("no RTL file or bench run in design.json") if not (design["bench"]["plusargs"] and \
-	        any(path.startswith(folder) for path in design["files"])) else None; \
-	    print(json.dumps(design, indent=2))' $(METAL_ECO) $(METAL_ECO_REVISION) > $@
+	    design["bench"]["files"] = moved(design["bench"]["files"]); \
+	    design["model"] = moved([design["model"]])[0]; \
+	    runs = design["bench"]["plusargs"]; \
+	    sys.exit("no bench run " + old + " in design.json") if runs.count(old) != 1 else None; \
+	    runs[runs.index(old)] = new; \
+	    design["bench"]["plusargs"] = [entry + " +revision=" + revision for entry in runs]; \
+	    print(json.dumps(design, indent=2))' $(R22) 2 "$(R22_RUN_FROM)" "$(R22_RUN_TO)" > $@
 
-# Equivalence of the rehearsal's netlists with its RTL copy: the synthesized one, and the final one after the
-# metal-only change
-metal-eco-equiv: $(METAL_ECO)/equiv-synth/passed $(METAL_ECO)/equiv-final/passed
+$(eval $(call synthesis_rules,$(R22),$(R22_RTL),$(R22)/sources/ready))
 
-$(METAL_ECO)/equiv-synth/inputs.sha: $(METAL_ECO)/synth/rxe.v $(METAL_ECO)/reference/rxe.v FORCE
-	$(call hash_inputs,$(METAL_ECO)/synth/rxe.v $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/reference/rxe.findings $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
+# The change list's revision lines against those that the script writes for revision 2
+revision-changes-2.2: $(R22)/revision_changes.txt
+	grep '^connect' $< | sort > $(R22)/revision_changes.expected
+	grep '^connect' $(R22_CHANGES) | sort | comm -12 - $(R22)/revision_changes.expected > $(R22)/revision_changes.found
+	cmp $(R22)/revision_changes.expected $(R22)/revision_changes.found || \
+	    { echo "$(R22_CHANGES) lacks revision lines that scripts/revision_changes.tcl writes" >&2; exit 1; }
+	echo "revision lines: $$(wc -l < $(R22)/revision_changes.found) of the change list as the script writes them"
 
-$(METAL_ECO)/equiv-synth/passed: $(METAL_ECO)/equiv-synth/inputs.sha
-	rm -f $@
-	$(call logged,$(PROVE) $(@D)/run $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/synth/rxe.v $(METAL_ECO)/synth/stages $(PROVE_ARGS),$(@D)/prove.log)
-	cp $< $@
-	tail -n 1 $(@D)/prove.log
+$(R22)/revision_changes.sha: $(BUILD)/final/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/rxe.def scripts/revision_changes.tcl $(BUILD)/platform/ready,$(ROUTER_VERSION))
 
-$(METAL_ECO)/equiv-final/inputs.sha: $(METAL_ECO)/final/rxe.odb $(METAL_ECO)/reference/rxe.v FORCE
-	$(call hash_inputs,$(METAL_ECO)/final/rxe.v $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/reference/rxe.findings $(PROVE_SCRIPT),$(EQUIVALENCE_VERSION))
+$(R22)/revision_changes.txt: $(R22)/revision_changes.sha
+	$(call logged,DEF=$(BUILD)/final/rxe.def REVISION=2 OUT=$@ $(ROUTER) scripts/revision_changes.tcl,$(R22)/revision_changes.log)
 
-$(METAL_ECO)/equiv-final/passed: $(METAL_ECO)/equiv-final/inputs.sha
-	rm -f $@
-	$(call logged,$(PROVE) $(@D)/run $(METAL_ECO)/reference/rxe.v $(METAL_ECO)/final/rxe.v - $(PROVE_ARGS),$(@D)/prove.log)
-	cp $< $@
-	tail -n 1 $(@D)/prove.log
+$(eval $(call metal_eco_rules,$(R22),$(R22_CHANGES),$(BUILD)/base-check/passed))
+$(eval $(call views_rules,$(R22)/final,$(R22)/views))
+$(eval $(call prove_rules,$(R22)/equiv-synth,$(R22)/reference,$(R22)/synth/rxe.v,$(R22)/synth/stages))
+$(eval $(call prove_rules,$(R22)/equiv-final,$(R22)/reference,$(R22)/final/rxe.v,-))
+
+layout-2.2: $(R22)/final/rxe.gds $(R22)/views/rxe_ss.lib $(R22)/views/rxe_tt.lib $(R22)/views/rxe_ff.lib \
+            revision-changes-2.2
+equiv-2.2: $(R22)/equiv-synth/passed $(R22)/equiv-final/passed
+
+own-2.2: layout-2.2 spare-use-2.2
+	$(MAKE) own-final $(R22_OWN)
+
+# The used spares' distances and added delay against the plan's budget, at SS on the functional constraints
+.PHONY: spare-use-2.2
+spare-use-2.2: $(R22)/final/rxe.odb
+	$(call logged,DEF=$(BUILD)/final/rxe.def LENGTHS_OUT=$(R22)/start_lengths.txt $(ROUTER) scripts/spare_use.tcl,$(R22)/start_lengths.log)
+	$(call logged,IN_DB=$(R22)/final/rxe.odb SDC=$(SDC_FUNC) SPEF=$(R22)/final/rxe_ss.spef CHANGES=$(R22_CHANGES) START_LENGTHS=$(R22)/start_lengths.txt REPORT=$(R22)/final/spare_use.rpt $(ROUTER) scripts/spare_use.tcl,$(R22)/final/spare_use.log)
+	cat $(R22)/final/spare_use.rpt
+	grep -q ' used, 0 over the budget, 0 wires without a timed path$$' $(R22)/final/spare_use.rpt
+
+handoff-2.2: layout-2.2
+	$(MAKE) handoff $(R22_OWN)
+
+# The patched bench on the patched RTL, through the sign-off command
+bench-2.2: sources-2.2
+	signoff run $(R22_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-2.2-bench
 
 # Commands of the machine that the build needs
 .PHONY: tools-present
@@ -475,6 +569,7 @@ tools-present:
 # Continuous integration
 ci:
 	$(MAKE) bench
+	$(MAKE) bench-2.2
 	$(MAKE) synth
 	$(MAKE) equiv-synth
 	$(MAKE) place
@@ -482,6 +577,6 @@ ci:
 	$(MAKE) early
 
 clean:
-	rm -rf $(BUILD) $(PLATFORM_DIR) build/signoff-bench build/signoff-early
+	rm -rf $(BUILD) $(R22) $(PLATFORM_DIR) build/signoff-bench build/signoff-early build/signoff-2.2-bench
 
 FORCE:

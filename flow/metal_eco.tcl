@@ -1,12 +1,10 @@
-# rxe metal-only ECO: connection changes on the final layout, with every other wire and cell held
-# Environment: IN_DEF (final layout, with fill), CHANGES (change list), SDC, PLATFORM_DIR, OUT_DIR, THREADS
-# (default 4). Writes rxe.def, rxe.odb, rxe.v, rxe_power.v, rxe_ss.spef, rxe_tt.spef, rxe_ff.spef,
-# drc_check.rpt and metal_eco.rpt into OUT_DIR, and the routing session's files into OUT_DIR/work.
+# Metal-only ECO: connection changes on the final layout, with every other wire and cell held
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
 source $flow_dir/figures.tcl
+source $flow_dir/spares.tcl
 
 set start_time [clock seconds]
 set lap_time $start_time
@@ -183,7 +181,7 @@ if {[env_or METAL_ECO_SESSION ""] eq "route"} {
 # Report
 # Results of an earlier run go first, so that a failed run leaves none behind.
 file mkdir $work_dir
-foreach name {rxe.def rxe.odb rxe.v rxe_power.v rxe_ss.spef rxe_tt.spef rxe_ff.spef drc_check.rpt} {
+foreach name {rxe.def rxe.odb rxe.v rxe_power.v rxe_revision_swapped.v rxe_ss.spef rxe_tt.spef rxe_ff.spef drc_check.rpt} {
   file delete -force $out_dir/$name
 }
 open_report $out_dir/metal_eco.rpt
@@ -683,6 +681,29 @@ foreach {label delay scene} {"setup at ss" max ss "setup at ff" max ff "hold at 
 }
 note "failing ends        [join $failing_ends {, }]"
 lap "timing"
+
+# Timing and netlist with every revision pair swapped, as the final stage writes them
+set revision_pins [revision_swap]
+note ""
+note "revision pairs swapped, $revision_pins reader pins moved"
+set revision_worst {}
+foreach {label delay scene} {"setup at ss" max ss "hold at ss" min ss "hold at ff" min ff} {
+  set worst ""
+  dict for {clock figures} [slack_by_clock $delay $scene] {
+    set slack [lindex $figures 0]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  note [format "%-21s %8.1f ps" $label $worst]
+  lappend revision_worst $worst
+}
+write_verilog $out_dir/rxe_revision_swapped.v
+revision_swap
+lap "revision swapped"
 note "run time            [expr {[clock seconds] - $start_time}] s"
 close_report
+if {[tcl::mathfunc::min {*}$revision_worst] < 0} {
+  error "timing fails with the revision pairs swapped: [join $revision_worst {, }] ps"
+}
 

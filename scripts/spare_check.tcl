@@ -1,8 +1,4 @@
-# Checks the spare cells and revision tie cells of a layout against the record that placement wrote when it
-# placed them.
-# Environment: DEF (layout to check), RECORD (spares.txt of the placement stage), CHAINS (chain file),
-# REVISION (the revision that the readers must give, from the RTL), PLATFORM_DIR.
-# Prints PASS or FAIL for each check, the last line SPARE CHECK PASS or FAIL, and exits with 1 on a failure.
+# Spare cells and revision tie cells of a layout against placement's record and a change list
 
 set script_dir [file dirname [file normalize [info script]]]
 set flow_dir [file join [file dirname $script_dir] flow]
@@ -34,6 +30,26 @@ proc read_lines {path} {
   return $lines
 }
 
+# Change list of a metal-only change: the spares that it names are used, with the nets it gives their pins
+set used {}
+set used_path [env_or USED ""]
+if {$used_path ne ""} {
+  set number 0
+  foreach line [read_lines $used_path] {
+    incr number
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line eq ""} continue
+    if {![regexp {^connect\s+(\S+)/([^/\s]+)\s+(\S+)$} $line -> instance pin net]} {
+      error "$used_path:$number: unparsed line: $line"
+    }
+    set instance [plain_name $instance]
+    if {[string match "$spare(prefix)*" $instance]} {
+      dict set used $instance $pin [plain_name $net]
+    }
+  }
+  puts "change list $used_path: [dict size $used] spare cells used"
+}
+
 set revision_expected [required_env REVISION]
 if {![string is integer -strict $revision_expected]} {
   error "REVISION is not a number: $revision_expected"
@@ -59,12 +75,38 @@ set found {}
 foreach line [read_lines $now_path] {
   dict set found [lindex $line 0] [lrange $line 1 end]
 }
+# A used spare's pins take the list's nets. Under a change list the revision cells' readers are left to the
+# revision check below, since the list moves them.
+proc with_changes {name figures {apply 1}} {
+  global used used_path
+  set pins [lindex $figures end]
+  if {$apply && [dict exists $used $name]} {
+    dict for {pin net} [dict get $used $name] {
+      set index [lsearch -glob $pins $pin=*]
+      if {$index < 0} {
+        set pins [lsort [concat $pins [list $pin=$net]]]
+      } else {
+        set pins [lreplace $pins $index $index $pin=$net]
+      }
+    }
+  }
+  if {$used_path ne ""} {
+    set pins [lsearch -all -inline -not -glob $pins readers=*]
+  }
+  lreplace $figures end end $pins
+}
 set problems {}
 dict for {name figures} $expected {
   if {![dict exists $found $name]} {
     lappend problems "$name removed"
-  } elseif {[dict get $found $name] ne $figures} {
-    lappend problems "$name was $figures, is [dict get $found $name]"
+  } elseif {[with_changes $name [dict get $found $name] 0] ne [with_changes $name $figures]} {
+    lappend problems "$name is [with_changes $name [dict get $found $name] 0], the record and change list give\
+      [with_changes $name $figures]"
+  }
+}
+foreach name [dict keys $used] {
+  if {![dict exists $expected $name]} {
+    lappend problems "the change list uses $name, which is no spare cell of the record"
   }
 }
 dict for {name figures} $found {
@@ -72,7 +114,7 @@ dict for {name figures} $found {
     lappend problems "$name added"
   }
 }
-verdict unchanged $problems "([dict size $found] cells with their pins)"
+verdict unchanged $problems "([dict size $found] cells with their pins, [dict size $used] used as the change list says)"
 
 # Spare gates: every input on the cluster's tie net, no output loaded
 set problems {}
@@ -85,6 +127,19 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[[$inst getMaster] getName] eq $spare(tie)} continue
+  if {[dict exists $used $name]} {
+    # Used: outputs that the list names drive a load, and no other pin left open
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+        lappend problems "$name/$pin is used but drives no pin"
+      } elseif {[$iterm isInputSignal] && $net eq "NULL"} {
+        lappend problems "$name/$pin is open"
+      }
+    }
+    continue
+  }
   incr gates
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -97,7 +152,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict spare_gates $problems "($gates gates tied, outputs unloaded)"
+verdict spare_gates $problems "($gates gates tied, outputs unloaded; [llength [lsearch -all -inline -not -glob [dict keys $used] *_flop]] used)"
 
 # Spare flops: data on the tie net, scan enable from its port, a clock from a clock port, and a place in a
 # chain of that clock
@@ -118,7 +173,12 @@ foreach inst [$block getInsts] {
   incr flops
   set name [plain_name [$inst getName]]
   regexp "^($spare(prefix)c\[0-9\]+_)" $name -> prefix
-  if {[plain_name [[[$inst findITerm D] getNet] getName]] ne "${prefix}tie_net"} {
+  set data [plain_name [[[$inst findITerm D] getNet] getName]]
+  if {[dict exists $used $name D]} {
+    if {$data ne [dict get $used $name D]} {
+      lappend problems "$name D is on $data, the change list gives [dict get $used $name D]"
+    }
+  } elseif {$data ne "${prefix}tie_net"} {
     lappend problems "$name D is not on ${prefix}tie_net"
   }
   if {[scan_source [scan_pin_net $inst SE]] ne [list port $scan(enable_port)]} {
@@ -134,7 +194,7 @@ foreach inst [$block getInsts] {
     lappend problems "$name on $clock sits in chain [dict get $chained $name]"
   }
 }
-verdict spare_flops $problems "($flops flops with tied data, clocked and chained)"
+verdict spare_flops $problems "($flops flops clocked and chained, [llength [lsearch -all -inline -glob [dict keys $used] *_flop]] of them used, the others with tied data)"
 
 # Revision: the readers of each bit on one cell of its pair, giving the RTL's revision
 set problems {}

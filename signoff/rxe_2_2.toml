@@ -1,18 +1,18 @@
-# rxe: sign-off configuration of the metal-only rehearsal, revision 2 on release 2.1's final layout
+# rxe: sign-off configuration of release 2.2, the counter freeze as a metal-only change on release 2.1's layout
 include = "signoff/rxe.limits.toml"
-design = "build/rxe-metal-eco/design.json"
+design = "build/rxe-2.2/design.json"
 
-# The netlist synthesized from the rehearsal's RTL copy, and the layout of the metal-only ECO stage
+# The netlist synthesized from the patched RTL copy, and the layout of the metal-only ECO stage
 [files]
-synth = "build/rxe-metal-eco/synth/rxe.v"
-def = "build/rxe-metal-eco/final/rxe.def"
-gds = "build/rxe-metal-eco/final/rxe.gds"
+synth = "build/rxe-2.2/synth/rxe.v"
+def = "build/rxe-2.2/final/rxe.def"
+gds = "build/rxe-2.2/final/rxe.gds"
 
 # The base layers are those of the start: same cells in the same places, fill included
 [frozen]
 start = "build/rxe/final/rxe.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "metal-only change of the revision number, rehearsed on release 2.1's final layout"
+reason = "release 2.2 changes release 2.1's final layout in metal only, with its spare cells"
 
 [[goal]]
 figure = "cells_added"
@@ -96,3 +96,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# Faults of this project
+[[fault]]
+patch = "eco/counter-freeze/fault.patch"
+fails = "bench"
