@@ -541,8 +541,14 @@ layout-2.2: $(R22)/final/rxe.gds $(R22)/views/rxe_ss.lib $(R22)/views/rxe_tt.lib
             revision-changes-2.2
 equiv-2.2: $(R22)/equiv-synth/passed $(R22)/equiv-final/passed
 
-own-2.2: layout-2.2 spare-use-2.2
+own-2.2: layout-2.2 spare-use-2.2 gds-compare-2.2
 	$(MAKE) own-final $(R22_OWN)
+
+# The GDS against the base's, layer by layer: only metal and via layers from M1 and V1 up may differ
+.PHONY: gds-compare-2.2
+gds-compare-2.2: $(R22)/final/rxe.gds $(BUILD)/final/rxe.gds
+	$(call logged,klayout -zz -rd before=$(BUILD)/final/rxe.gds -rd after=$(R22)/final/rxe.gds -rd top=rxe -rd report=$(R22)/final/gds_compare.rpt -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp -r scripts/gds_compare.py,$(R22)/final/gds_compare.log)
+	cat $(R22)/final/gds_compare.rpt
 
 # The used spares' distances and added delay against the plan's budget, at SS on the functional constraints
 .PHONY: spare-use-2.2
