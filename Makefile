@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/rxe.toml
 # The metal-only ECO stage's scripts and the spare check do not feed the base layout, so a change to them
 # rebuilds nothing there.
 METAL_ECO_SCRIPTS := flow/metal_eco.tcl scripts/revision_changes.tcl
-CHECK_SCRIPTS := scripts/spare_check.tcl scripts/spare_use.tcl
+CHECK_SCRIPTS := scripts/spare_check.tcl scripts/spare_use.tcl scripts/freeze_edges.tcl
 FLOW_SCRIPTS := $(sort $(filter-out $(METAL_ECO_SCRIPTS) $(CHECK_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl)))
 # Layout, views, RTL and output folder that the own checks and the hand-off take; the release 2.2 targets
 # give them their own.
@@ -541,8 +541,16 @@ layout-2.2: $(R22)/final/rxe.gds $(R22)/views/rxe_ss.lib $(R22)/views/rxe_tt.lib
             revision-changes-2.2
 equiv-2.2: $(R22)/equiv-synth/passed $(R22)/equiv-final/passed
 
-own-2.2: layout-2.2 spare-use-2.2 gds-compare-2.2
+own-2.2: layout-2.2 spare-use-2.2 gds-compare-2.2 freeze-edges-2.2
 	$(MAKE) own-final $(R22_OWN)
+
+# Directed run of the freeze at every edge from W - 1 to W + 4 of each kind of write to 0x000C, with resets
+# around the write, on the patched RTL and on the final netlist. It forces the counters' event inputs, by
+# their names in the netlist of release 2.1's layout, which the sign-off bench may not do.
+.PHONY: freeze-edges-2.2
+freeze-edges-2.2: $(R22)/final/rxe.odb
+	$(FREEZE_EDGES) $(R22)/rtl $(R22_ECO)/freeze_edges_tb.sv $(R22)/freeze-edges-rtl
+	$(FREEZE_EDGES) $(R22)/final/rxe.v $(R22_ECO)/freeze_edges_tb.sv $(R22)/freeze-edges-final
 
 # The GDS against the base's, layer by layer: only metal and via layers from M1 and V1 up may differ
 .PHONY: gds-compare-2.2
@@ -553,8 +561,8 @@ gds-compare-2.2: $(R22)/final/rxe.gds $(BUILD)/final/rxe.gds
 # The used spares' distances and added delay against the plan's budget, at SS on the functional constraints
 .PHONY: spare-use-2.2
 spare-use-2.2: $(R22)/final/rxe.odb
-	$(call logged,DEF=$(BUILD)/final/rxe.def LENGTHS_OUT=$(R22)/start_lengths.txt $(ROUTER) scripts/spare_use.tcl,$(R22)/start_lengths.log)
-	$(call logged,IN_DB=$(R22)/final/rxe.odb SDC=$(SDC_FUNC) SPEF=$(R22)/final/rxe_ss.spef CHANGES=$(R22_CHANGES) START_LENGTHS=$(R22)/start_lengths.txt REPORT=$(R22)/final/spare_use.rpt $(ROUTER) scripts/spare_use.tcl,$(R22)/final/spare_use.log)
+	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_FUNC) SPEF=$(BUILD)/final/rxe_ss.spef CHANGES=$(R22_CHANGES) START_OUT=$(R22)/start_figures.txt $(ROUTER) scripts/spare_use.tcl,$(R22)/start_figures.log)
+	$(call logged,IN_DB=$(R22)/final/rxe.odb SDC=$(SDC_FUNC) SPEF=$(R22)/final/rxe_ss.spef CHANGES=$(R22_CHANGES) START_FIGURES=$(R22)/start_figures.txt REPORT=$(R22)/final/spare_use.rpt $(ROUTER) scripts/spare_use.tcl,$(R22)/final/spare_use.log)
 	cat $(R22)/final/spare_use.rpt
 	grep -q ' used, 0 over the budget, 0 wires without a timed path$$' $(R22)/final/spare_use.rpt
 

@@ -373,3 +373,180 @@ they set, and the ECO stage locks only PLACED cells. The spares did not hurt
 routing. A placement of 347ca74 without them had 109 global-route edges over
 capacity against 125 with them, and after routing 5 edges against 1 (beside
 cluster c36), with no router violation either way.
+
+Release 2.2: counter freeze
+---------------------------
+
+Release 2.2 adds the freeze bit, bit 1 of 0x000C, which stops the event counters
+(the interface specification, section Counter control), and sets the revision to
+0x02. It is a metal-only change on release 2.1's final layout that uses 20 spare
+cells in clusters 23, 24, 35 and 36, with the spare flop of cluster 24 as the bit.
+The change was reviewed on the specification and RTL patch of c8ea234 and the
+layout of a3b64f2 by working each case through the change list, the netlist of the
+final layout and its extracted timing. Besides the timing of the new paths at SS and
+FF in both modes, two runs were made for the review. A directed simulation forces
+one event into each counter bank at every edge from W - 1 to W + 4 of a write to
+0x000C, for freeze, unfreeze, 0x3 and 0x1 from both states, and resets the core or
+the register port at every edge around that write. It passed on the patched RTL and
+on the final netlist, and failed on three planted faults. A SAT proof covered the
+read term of 0x000C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - F1
+     - Software written for release 2.1 that clears the counters with any word
+       whose bit 1 is set (0xFFFFFFFF, say) now freezes them. Every counter then
+       stays 0 until a write with bit 1 at 0 or a core reset. Release 2.1's
+       register table gave only bit 0 a meaning and did not ask for the other
+       bits to be written 0. Release 2.2's table and the integration notes still
+       do not say how bits 31:2 are written, and software cannot tell from the
+       revision whether the bit exists, because a new base may number its
+       revisions afresh.
+     - medium
+     - Fixed in the text. The register table marks bits 31:2 of 0x000C reserved,
+       written 0 and read 0; the section Counter control and the integration
+       notes say that software for release 2.1 must write bit 1 as 0, and that
+       writing 0x2 and reading it back tells the releases apart (release 2.1
+       reads 0).
+     - Directed simulation: a write of 0xFFFFFFFF leaves an event at W + 3
+       uncounted and 0x000C reads 0x2, as the text now says.
+   * - F2
+     - The bench cannot see the edge rule on the pipe counters, which are 12 of
+       the 15. An RTL copy in which the pipe 0 bank takes the freeze bit one edge
+       late (an event taken at W + 1 of a freeze still counts, one at W + 1 of an
+       unfreeze is lost) passes ``test=counter_freeze``, since that run checks
+       the engine counters to the edge and the pipe counters only within bounds.
+       The same run on a netlist would miss it too, and equivalence compares the
+       netlist only with the RTL, so such a fault would reach the layout.
+     - medium
+     - Fixed by a test. The directed simulation of this review, which forces the
+       counter unit's event inputs at W - 1 to W + 4 for each kind of write and
+       reads the three banks, is now an own check of release 2.2 (``make
+       freeze-edges-2.2``, in ``make own-2.2``) on the patched RTL and on the
+       final netlist. It may force nets inside the design, which the sign-off
+       bench may not, and names the netlist's nets of release 2.1's layout.
+     - ``make freeze-edges-2.2``: passes on the RTL and the final netlist. It
+       failed on the late pipe 0 bank (2 cases), on the bit taken from bit 0 of
+       the word (38 cases, also through ``make``'s script, exit 1) and on a
+       netlist with the pipe 1 OR-AND reading the inverted bit (32 cases).
+       ``test=counter_freeze`` passes the first of these.
+   * - F3
+     - A freeze that the core finishes is acknowledged, and a core reset that
+       follows clears the bit. With the reset pin low 7 to 12 ``clk`` edges after
+       the launch, the write of 0x2 is acknowledged and 0x000C then reads 0x0.
+       Counter reads that the host takes afterwards as a snapshot come from
+       counters that restarted at 0 and keep counting. The specification calls
+       every set of reads between a freeze and an unfreeze one snapshot.
+     - low
+     - Fixed in the text: the section Counter control says that a core reset in
+       between clears the bit and restarts the counters, and that a read of
+       0x000C after the last counter read shows whether the freeze held.
+     - Directed simulation: core reset pin low at every edge from 0 to 12 after
+       the launch. At 0 to 6 the write is carried out again after the reset and
+       reads 0x2. At 7 to 12 it reads 0x0 after the acknowledge.
+   * - F4
+     - The host raises a write of 0x3, and right after the first ``reg_clk`` edge
+       that sees ``reg_req`` it drops the request and lowers ``reg_rst_n``. The
+       port still launches at the next edge, because its logic enters reset only
+       later, and the core takes the write and carries it out (0x000C then reads
+       0x2) with no ``reg_ack``, although the core had not taken the write when
+       the pin fell. The row for a register port reset during a write to 0x000C
+       speaks only of a write that the core had taken.
+     - low
+     - Fixed in the text: the row says that such a write may be launched and
+       carried out without ``reg_ack``, and that a read of 0x000C shows the bit.
+       The design stays as it is.
+     - Directed simulation: the pin falls before the first ``reg_clk`` edge that
+       sees the request or after one of the next four, from counting and from
+       frozen. The write took effect in every case but the first, and no
+       ``reg_ack`` rose after the first edge with the pin low.
+   * - F5
+     - Spares far from their logic. Five nets cross the 31 um between clusters 23
+       and 24 (``fz_write``, ``fz_high_zero``, ``fz_addr_low``,
+       ``fz_read_load`` and ``fz_read``), and three inputs come from afar:
+       ``command_wdata[1]`` (37.6 um), the address inverter ``_046358_``
+       (35.2 um) and the core reset or clear (30.8 um to cluster 35). No free
+       spare was nearer by more than 1 um. Cluster 23, beside the register core,
+       gives 9 of its 11 gates, which leaves an INVx2 and the BUFx2, and the
+       nearest free cells of the other kinds lie 38 to 46 um from the joined
+       logic. At SS each crossing costs about 20 to 30 ps over a local load (a
+       NOR2x1 takes 44.0 to 52.2 ps into 7.1 to 7.9 fF, 25.7 ps into 0.8 fF),
+       the read decode crosses twice (about 55 ps), and the freeze
+       flop's QN slows from 99.9 to 163.5 ps (2.4 to 11.2 fF), more than the
+       60 ps budget alone. The spare-use report gives at most 38.9 ps because it
+       takes each spare alone, and its distance column counts old loads of shared
+       nets (52.2 um for the AO22 of cluster 23, which joins logic 35.2 um away).
+     - low
+     - The flop's QN now drives its stitch, its own inverter and the cluster's
+       buffer, which drives the three OR-ANDs (change list, two lines more):
+       QN's added delay fell from 63.6 to 13.7 ps. The spare-use report now
+       measures distance to the pins that the change joins, and each driver's
+       added delay against the start layout on the worst path (estimated from
+       the added wire only on new nets): at most 42.9 ps for a spare stage (the
+       buffer). Every new path keeps over 380 ps of setup slack at SS. The
+       plan notes that a change of this size in the register core takes a
+       second cluster. The report does not sum the stages of one path.
+     - ``make spare-use-2.2``, in ``make own-2.2``. None per whole path.
+   * - F6
+     - The metal-only stage stops only on the timing with the revision pairs
+       swapped (setup at SS, hold at SS and FF). The failing ends of the layout
+       as built are printed and never stop it, so a new path that only the built
+       revision opens, or a setup miss at FF, passes the stage.
+     - low
+     - Fixed: the stage also fails on failing ends as built.
+     - ``make layout-2.2``; the release's sign-off run checks slack at every
+       corner. The stop failed the stage on constraints with 150 ps more setup
+       uncertainty on ``clk`` (267 failing ends at SS, exit 1).
+
+The other cases held. The directed simulation found the edge rule of the
+specification on all three banks, on the RTL and the final netlist alike: an event
+taken at W follows the old bit and one at W + 1 the new one, a clear loses events
+up to W + 2, a write of 0x3 leaves every counter 0 and 0x1 while frozen counts
+again from W + 3. The OR-AND on each clock gate's enable gives
+``rst | clear_q | (~freeze & events)`` with ``net4883`` traced to the core reset or
+``clear_q`` and ``net4610`` to the inverted core reset. A core reset during the
+write, at any edge, either lets the write be carried out again after the core's hold
+or clears the bit after an acknowledged write, and a register port reset leaves the
+bit. A freeze cannot meet a counter read in the core. The port carries one access at
+a time, the core takes a request only when idle, and after a port reset the port
+waits three edges of a low done level, longer than the read's five cycles. A core
+reset aborts the read, clears the bit and repeats the read after the hold. In the
+read of 0x000C the XOR's inputs are never 1 together. With all 23 register outputs
+of the 38-cell cone free, the proof finds no state in which ``_014646_`` and
+``fz_read`` are both 1, and without the read condition it finds one.
+
+The freeze flop keeps its place in the chain file (chain 1, the 411th flop of 1,685,
+between ``u_loader.rows_open[82]`` and ``u_counters.read_data[22]``), its ungated
+``clk`` leaf and its scan enable. The scan shift check (part of ``make own-2.2``)
+passes all eight chains on the final netlist. Its stitch is about 11 um, so the
+plan's buffer rule for long stitches does not apply, and its reset and hold
+multiplexer are gates of its own cluster. It is the ``clk`` spare flop nearest the
+register core (30.0 um, the flop of cluster 23 being on ``reg_clk``). Timing of
+the new and moved pins against release 2.1, in ps; the review's figures for the
+layout of a3b64f2, and the figures of the same script on the layout with the
+buffer of finding F5 (release 2.2):
+
+======================================= ========= ============ ==============
+end                                     2.1       a3b64f2      release 2.2
+======================================= ========= ============ ==============
+stitch SI, shift setup at SS            9,829.0   9,746.5      9,810.3
+stitch SI, hold at FF                   27.6      57.0         33.6
+``read_data[1]`` D, setup at SS         503.1     455.2        455.0
+``read_data[1]`` D, hold at FF          46.3      65.1         65.1
+clock gate enables, setup at SS         436.6     386.1        385.7
+clock gate enables, hold at FF          120.3     130.1        130.3
+freeze flop D, setup at SS / hold at FF           612.6 / 77.5 613.4 / 60.9
+======================================= ========= ============ ==============
+
+Hold at FF through every input of a used spare is at least 60.9 ps in release 2.2,
+in the functional and the shift mode. The freeze flop's QN carries 3.9 to 4.5 fF
+(2.4 fF before the change, 11.2 fF without the buffer). The moved revision pins sit
+on tie nets and have no path as built, and the stage times them swapped. The final
+netlist equals the patched RTL (``make equiv-2.2``).

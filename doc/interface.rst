@@ -86,7 +86,8 @@ address           access side    contents
 0x0008            RW     core    scratch, reset 0
 0x0010            R      reg     bits 7:0: revision of the layout (below); bits 31:8 read 0
 0x000C            RW     core    counter control (below): bit 0 = 1 clears every counter;
-                                  bit 1 is the freeze bit, reset 0. Reads bit 1; bit 0 reads 0
+                                  bit 1 is the freeze bit, reset 0; bits 31:2 reserved, written
+                                  0. Reads bit 1; bit 0 and bits 31:2 read 0
 0x0100 + 0x40p    R      core    counters of pipe ``p``, table below
 0x0180 to 0x0188  R      core    engine counters, table below
 0x1000 + 8n       W      core    low half (bits 31:0) of a bytecode word, staged
@@ -135,7 +136,12 @@ a write of 0x1 clears and unfreezes. While the freeze bit is 1 no counter counts
 events that occur then are lost, not counted later, so a set of counter reads between
 a write that sets the bit and one that clears it is one snapshot. A read of 0x000C
 gives the freeze bit at bit 1 and 0 elsewhere. A core reset clears the bit; a register
-port reset leaves it. Release 2.1 ignores bit 1 and reads 0x000C as 0.
+port reset leaves it. Release 2.1 ignores bit 1 and reads 0x000C as 0, so software
+written for it must write bit 1 as 0 (a clear with 0xFFFFFFFF freezes release 2.2);
+writing 0x2 and reading 0x000C back tells the releases apart. A core reset between
+the freeze and the last counter read clears the bit and restarts the counters, so
+the reads are then no snapshot: a read of 0x000C after the last counter read shows
+whether the freeze held.
 
 Edges are rising edges of ``clk``. Let W be the edge at which the core takes the
 write, the edge at which it copies the request from the holding flops. With an idle
@@ -188,7 +194,12 @@ a core reset while frozen          counters and freeze bit are 0 after it; count
                                    resumes as after any core reset
 a register port reset while        the freeze bit keeps its value. A write to 0x000C
 frozen, or during a write to       that the core had taken completes in the core,
-0x000C                             as for any core-side request
+0x000C                             as for any core-side request. One that the port
+                                   had seen but the core had not yet taken (the
+                                   host dropped ``reg_req`` and lowered
+                                   ``reg_rst_n`` right after the first edge that
+                                   saw it) may be launched and carried out all the
+                                   same, without ``reg_ack``: read 0x000C to know
 both pipes retire in one cycle     one report a cycle, alternating; order free
 a register access during a core    ID, status and revision are answered. A core-side
 reset                              request that the core finished before its reset is

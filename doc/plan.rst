@@ -501,6 +501,18 @@ a long stitch goes through the cluster's buffer. Scan shift and the chain file s
 as they are, but capture takes the new logic, so test patterns are made again for
 the new revision.
 
+Release 2.2 (the counter freeze) is the first change that uses spares: 21 of them
+in clusters 23, 24, 35 and 36, with the flop of cluster 24 as the freeze bit. Its
+scan stitch is 11.6 um long and keeps it; QN also drives the cluster's inverter and
+buffer, and the buffer the three clock gates' OR-ANDs, 16 to 31 um away. Driven
+from QN directly they slowed it by 63.6 ps, over the budget on their own. ``make
+spare-use-2.2`` measures each used spare on the routed layout: the farthest logic
+it joins is 37.6 um away (the AO22 of cluster 24, whose data comes from the
+register core), and the wires of a spare stage add at most 42.9 ps at SS (the
+buffer), against the 60 ps above. Cluster 23, the only one beside the register
+core, gave 9 of its 11 gates, so five signals cross the 31 um to cluster 24: a
+change of this size in the register core takes a second cluster.
+
 ============================== =============================================
 figure                         release 2.1 (placement and final reports)
 ============================== =============================================

@@ -672,12 +672,14 @@ foreach corner {ss ff} {
 note_timing 3
 note ""
 set failing_ends {}
+set failing_count 0
 foreach {label delay scene} {"setup at ss" max ss "setup at ff" max ff "hold at ss" min ss "hold at ff" min ff} {
   set count 0
   dict for {clock figures} [slack_by_clock $delay $scene] {
     incr count [lindex $figures 2]
   }
   lappend failing_ends "$count $label"
+  incr failing_count $count
 }
 note "failing ends        [join $failing_ends {, }]"
 lap "timing"
@@ -703,6 +705,9 @@ revision_swap
 lap "revision swapped"
 note "run time            [expr {[clock seconds] - $start_time}] s"
 close_report
+if {$failing_count > 0} {
+  error "timing fails as built: [join $failing_ends {, }] failing ends"
+}
 if {[tcl::mathfunc::min {*}$revision_worst] < 0} {
   error "timing fails with the revision pairs swapped: [join $revision_worst {, }] ps"
 }

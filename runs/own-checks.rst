@@ -181,3 +181,62 @@ for 0x01), which must fail the bench. In the sign-off run of commit 347ca74 the
 faults check passed, 1 of 1: the bench failed on the planted fault. By hand, the
 bench failed every run on revision 0x03 and 0x00 with ``revision register: read
 00000003 from 00000010, expected 00000001``.
+
+Spare check with a change list
+------------------------------
+
+From release 2.2 ``scripts/spare_check.tcl`` takes the change list of a metal-only
+change (``USED``). The spares that the list names must carry exactly the list's
+nets on the named pins and the record's on the others, every used gate output must
+drive a pin, and every other spare must stay tied with an open output. Runs of the
+script by hand, on commit a3b64f2's build:
+
+===================================================== ======================================================
+input                                                 result
+===================================================== ======================================================
+release 2.2's final DEF, its change list,             ``SPARE CHECK PASS``: 757 cells, 20 used as the
+``REVISION=0x02``                                     list says; 608 gates tied; 57 flops, 1 used
+release 2.2's final DEF, the list without its lines   ``FAIL unchanged: spare_c36_oa21_0 ... is ...
+for ``spare_c36_oa21_0`` (an unlisted spare           {A1=scan_link_4_55446 A2=net4883 B=_014203_
+connected)                                            Y=fz_enable_engine}``, four ``FAIL spare_gates``
+                                                      lines (inputs off the tie net, output driving 1 pin),
+                                                      exit 1
+release 2.1's final DEF, the list's freeze lines      20 ``FAIL unchanged`` lines (``spare_c23_ao21_0 is
+(every listed spare left tied), ``REVISION=0x01``     ... {A1=spare_c23_tie_net ...}, the record and change
+                                                      list give ... {A1=fz_addr_3_not_4 ...}``), 19 ``FAIL
+                                                      spare_gates: ... is used but drives no pin``, ``FAIL
+                                                      spare_flops: spare_c24_flop D is on
+                                                      spare_c24_tie_net, the change list gives fz_next``,
+                                                      exit 1
+===================================================== ======================================================
+
+The first version of the list handling applied the list to the record and to the
+layout alike, and passed the second case; the version above compares the layout as
+it is with the record changed by the list.
+
+GDS layers of a metal-only change
+---------------------------------
+
+``scripts/gds_compare.py`` (KLayout) XORs every layer of release 2.2's GDS with the
+base's and fails when a layer other than M1 to M9 and V1 to V9 differs. On release
+2.2's GDS it passed with 12 differing layers, M2 to M7 and V1 to V6 (4 minutes).
+On a copy of that GDS with one 0.1 x 0.5 um box added on the gate layer (7/0) it
+gave ``base layers that differ: 7/0 Gate drawing`` and ``GDS COMPARE FAIL``, exit 1.
+
+Directed counter freeze run
+---------------------------
+
+``make freeze-edges-2.2`` runs eco/counter-freeze/freeze_edges_tb.sv (written for
+the design review of release 2.2) through ``scripts/freeze_edges.tcl`` on the
+patched RTL and on release 2.2's final netlist: 49 edge cases, core and register
+port resets around the write; both passed. On a copy of the patched RTL with the
+planted fault of the release 2.2 configuration (the bit takes bit 0 of the word) the
+script reported ``counter freeze edge run FAILED`` with 38 failing cases, exit 1.
+
+Timing stop of the metal-only stage
+-----------------------------------
+
+From release 2.2 ``flow/metal_eco.tcl`` also fails on failing ends of the layout as
+built. With constraints that add 150 ps of setup uncertainty on ``clk`` to the
+flow's, on release 2.2's change list, it stopped with ``timing fails as built: 267
+setup at ss, 0 setup at ff, 0 hold at ss, 0 hold at ff failing ends``, exit 1.

@@ -77,19 +77,22 @@ connect spare_c23_xor2_0/Y fz_read_data_1
 connect u_reg_core.read_data\[1\]$_DFFE_PP_/D fz_read_data_1
 
 # Counter clock gates: each enable becomes (old enable) & (not freeze | core reset | clear_q), an OA21 beside
-# each gate. scan_link_4_55446 is the freeze flop's QN; net4883 is core reset | clear_q.
+# each gate. The gates take the flop's QN through the cluster's buffer, so that QN, which also drives its
+# scan stitch, keeps only loads beside it. net4883 is core reset | clear_q.
 #   _014195_, _014198_, _014203_ enables of the pipe 0, pipe 1 and engine gates before the change
-connect spare_c35_oa21_0/A1 scan_link_4_55446
+connect spare_c24_buf_0/A scan_link_4_55446
+connect spare_c24_buf_0/Y fz_freeze_n
+connect spare_c35_oa21_0/A1 fz_freeze_n
 connect spare_c35_oa21_0/A2 net4883
 connect spare_c35_oa21_0/B _014195_
 connect spare_c35_oa21_0/Y fz_enable_pipe0
 connect u_counters.u_gate_pipe0.u_icg/ENA fz_enable_pipe0
-connect spare_c24_oa21_0/A1 scan_link_4_55446
+connect spare_c24_oa21_0/A1 fz_freeze_n
 connect spare_c24_oa21_0/A2 net4883
 connect spare_c24_oa21_0/B _014198_
 connect spare_c24_oa21_0/Y fz_enable_pipe1
 connect u_counters.u_gate_pipe1.u_icg/ENA fz_enable_pipe1
-connect spare_c36_oa21_0/A1 scan_link_4_55446
+connect spare_c36_oa21_0/A1 fz_freeze_n
 connect spare_c36_oa21_0/A2 net4883
 connect spare_c36_oa21_0/B _014203_
 connect spare_c36_oa21_0/Y fz_enable_engine
