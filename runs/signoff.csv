@@ -16,20 +16,20 @@ rxe,setup_slack_ns,0.070207
 rxe,synth_cells,43307
 rxe,timed_endpoints,61569
 rxe,wire_length_um,585210
-rxe_metal_eco,bench_cycles,89596
-rxe_metal_eco,bench_issue_rate,1.834
-rxe_metal_eco,bench_issues_per_job,179
-rxe_metal_eco,bench_reissue_cycles,7
-rxe_metal_eco,cell_area_um2,8764.85
-rxe_metal_eco,core_area_um2,33907.2
-rxe_metal_eco,die_area_um2,35911.1
-rxe_metal_eco,excepted_endpoints,340
-rxe_metal_eco,exceptions,19
-rxe_metal_eco,hold_slack_ns,0.02048
-rxe_metal_eco,max_delays_ns,11.111
-rxe_metal_eco,period_ns,1.111
-rxe_metal_eco,power_mw,61.0694
-rxe_metal_eco,setup_slack_ns,0.070206
-rxe_metal_eco,synth_cells,43429
-rxe_metal_eco,timed_endpoints,61569
-rxe_metal_eco,wire_length_um,585210
+rxe_2_2,bench_cycles,89596
+rxe_2_2,bench_issue_rate,1.834
+rxe_2_2,bench_issues_per_job,179
+rxe_2_2,bench_reissue_cycles,7
+rxe_2_2,cell_area_um2,8764.85
+rxe_2_2,core_area_um2,33907.2
+rxe_2_2,die_area_um2,35911.1
+rxe_2_2,excepted_endpoints,340
+rxe_2_2,exceptions,19
+rxe_2_2,hold_slack_ns,0.02048
+rxe_2_2,max_delays_ns,11.111
+rxe_2_2,period_ns,1.111
+rxe_2_2,power_mw,61.0706
+rxe_2_2,setup_slack_ns,0.070206
+rxe_2_2,synth_cells,43469
+rxe_2_2,timed_endpoints,61571
+rxe_2_2,wire_length_um,585573
