@@ -538,7 +538,10 @@ $(eval $(call prove_rules,$(R22)/equiv-synth,$(R22)/reference,$(R22)/synth/rxe.v
 $(eval $(call prove_rules,$(R22)/equiv-final,$(R22)/reference,$(R22)/final/rxe.v,-))
 
 layout-2.2: $(R22)/final/rxe.gds $(R22)/views/rxe_ss.lib $(R22)/views/rxe_tt.lib $(R22)/views/rxe_ff.lib \
-            revision-changes-2.2
+            revision-changes-2.2 $(R22)/final/rxe.png
+
+$(R22)/final/rxe.png: $(R22)/final/rxe.odb
+	$(call logged,DEF=$(R22)/final/rxe.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(R22)/final/image.log)
 equiv-2.2: $(R22)/equiv-synth/passed $(R22)/equiv-final/passed
 
 own-2.2: layout-2.2 spare-use-2.2 gds-compare-2.2 freeze-edges-2.2
