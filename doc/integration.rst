@@ -112,7 +112,7 @@ interface       input setup    input hold     output setup    output hold
 ``pl_``         +223.7 ps      +29.2 ps       +336.1 ps       +68.6 ps
 ``jd_``         +158.0 ps      +31.2 ps       +267.3 ps       +74.2 ps
 ``mr_``         +104.4 ps      +31.9 ps       +186.8 ps       +39.6 ps
-``reg_``        +2,862.0 ps    +25.5 ps       +3,835.6 ps     +41.8 ps
+``reg_``        +2,863.0 ps    +25.5 ps       +3,835.7 ps     +41.8 ps
 =============== ============== ============== =============== ===============
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
@@ -129,6 +129,16 @@ and the GDS with their inputs tied and their outputs open, and the 57 spare flop
 are on the scan chains. A later metal-only revision changes wiring only, keeps
 every cell and the block's abstract, and comes with its own hand-off set and
 revision number.
+
+Release 2.2 is such a revision: the counter freeze (bit 1 of 0x000C) and revision
+0x02, with 21 spare cells connected and wiring changed on M2 to M7 only. The
+block's outline, pins and port timing are those of release 2.1 within 1 ps (the
+table above is release 2.2's); its LEF abstract holds the lines of 2.1's, with the
+supply pins listed first. Software written for release 2.1 must write bit 1
+of 0x000C as 0, or it freezes the counters on 2.2 (the interface specification,
+section Counter control); writing 0x2 and reading 0x000C back tells the releases
+apart. Test patterns are made again for release 2.2, since capture takes the new
+logic; the chains are unchanged.
 
 Timing through the views
 ------------------------

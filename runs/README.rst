@@ -40,6 +40,7 @@ release 2.0                 03009d9 sign-off    +62.8     0        +22.1      0 
 2.1, working build          5c3c7dd sign-off    +70.2     0        +20.5      0         0     8,764.9
 metal-only rehearsal, rev 2 5c3c7dd metal ECO   +35.9     0        +24.1      --        0     8,764.9
 release 2.1                 1ead283 sign-off    +70.2     0        +20.5      0         0     8,764.9
+2.2 counter freeze, working a808784 sign-off    +70.2     0        +20.5      0         0     8,764.9
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The rows marked *final STA* are the project's own timing of the final layout with
@@ -67,6 +68,10 @@ figures; its stage and patches are in release 1.2's commit), speed-grade-baselin
 runs at their causes), clock-skew.rst (why skew grew after routing, and the routing
 change), release-2.0.rst (the release build of the 900 MHz grade), release-2.1.rst (spare cells,
 the revision register and their release build) and metal-eco-rehearsal.rst (revision 2
-set in metal on a copy of release 2.1's layout; not a release). The run on c9cd195 failed only the die area goal and the record
+set in metal on a copy of release 2.1's layout; not a release; its targets and
+configuration are in release 2.1's commit), counter-freeze-eco.rst (release 2.2: the
+counter freeze in metal only on release 2.1's layout, its spares, distances and
+delays, frozen figures, timing, equivalence, GDS layers and bench) and
+release-2.2.rst (its release build). The run on c9cd195 failed only the die area goal and the record
 of figures (second-pass.rst).
 signoff.csv is written by the sign-off command's ``--record`` option, not by hand.
