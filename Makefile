@@ -40,7 +40,7 @@ export FLOW_HOME PLATFORM_DIR THREADS
 .DELETE_ON_ERROR:
 .PHONY: all platform synth reference equiv-synth floorplan place equiv-place sim bench early ci signoff clean FORCE
 
-all: equiv-synth equiv-place early equiv-final gds views base-check layout-2.2 equiv-2.2
+all: equiv-synth equiv-place early equiv-final gds views base-check sources-2.2 layout-2.2 equiv-2.2
 
 # Inputs by content
 # Each stage keeps the hashes of its inputs and rewrites that file only when they change. A stage
@@ -358,7 +358,7 @@ early: $(BUILD)/place/rxe.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # The own checks run even when the command fails, and either failure fails the target.
-signoff: views gds equiv-synth equiv-final base-check layout-2.2 equiv-2.2
+signoff: views gds equiv-synth equiv-final base-check sources-2.2 layout-2.2 equiv-2.2
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-final || status=1; \
