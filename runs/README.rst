@@ -41,6 +41,7 @@ release 2.0                 03009d9 sign-off    +62.8     0        +22.1      0 
 metal-only rehearsal, rev 2 5c3c7dd metal ECO   +35.9     0        +24.1      --        0     8,764.9
 release 2.1                 1ead283 sign-off    +70.2     0        +20.5      0         0     8,764.9
 2.2 counter freeze, working a808784 sign-off    +70.2     0        +20.5      0         0     8,764.9
+release 2.2                 17a114e sign-off    +70.2     0        +20.5      0         0     8,764.9
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The rows marked *final STA* are the project's own timing of the final layout with
