@@ -249,6 +249,7 @@ module rxe #(
   logic [2:0]  counter_index;
   logic [31:0] counter_data;
   logic        counter_clear;
+  logic        counter_freeze;
 
   rxe_reg_core u_reg_core (
     .clk           (clk),
@@ -263,6 +264,7 @@ module rxe #(
     .counter_index (counter_index),
     .counter_data  (counter_data),
     .counter_clear (counter_clear),
+    .counter_freeze (counter_freeze),
     .bc_valid      (bc_valid),
     .bc_addr       (bc_addr),
     .bc_data       (bc_data),
@@ -275,6 +277,7 @@ module rxe #(
     .rst           (rst_core),
     .scan_en       (scan_en),
     .clear         (counter_clear),
+    .freeze        (counter_freeze),
     .pipe_events   (pipe_events),
     .engine_events ({report_sent, job_accepted, row_accepted}),
     .read_bank     (counter_bank),

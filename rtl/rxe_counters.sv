@@ -1,12 +1,14 @@
 // Event counters. Events are registered, then counted in three banks of 32-bit
 // counters, one per pipe and one for the engine, each behind its own clock gate
-// that opens on an event of the bank, a clear or reset. A read selects one
-// counter by bank and index into a registered output.
+// that opens on an event of the bank while the counters are not frozen, a clear
+// or reset. A read selects one counter by bank and index into a registered
+// output.
 module rxe_counters (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
   input  logic             clear,
+  input  logic             freeze,
 
   // issue, start, retire, match, pop and bubble from bit 0 up
   input  logic [1:0][5:0]  pipe_events,
@@ -44,21 +46,21 @@ module rxe_counters (
 
   rxe_clock_gate u_gate_pipe0 (
     .clk         (clk),
-    .enable      (rst | clear_q | (|pipe_events_q[0])),
+    .enable      (rst | clear_q | (~freeze & (|pipe_events_q[0]))),
     .test_enable (scan_en),
     .gclk        (pipe0_clk)
   );
 
   rxe_clock_gate u_gate_pipe1 (
     .clk         (clk),
-    .enable      (rst | clear_q | (|pipe_events_q[1])),
+    .enable      (rst | clear_q | (~freeze & (|pipe_events_q[1]))),
     .test_enable (scan_en),
     .gclk        (pipe1_clk)
   );
 
   rxe_clock_gate u_gate_engine (
     .clk         (clk),
-    .enable      (rst | clear_q | (|engine_events_q)),
+    .enable      (rst | clear_q | (~freeze & (|engine_events_q))),
     .test_enable (scan_en),
     .gclk        (engine_clk)
   );

@@ -16,11 +16,13 @@ module rxe_reg_core (
   output logic              done_level,
   output logic [31:0]       read_data,
 
-  // counters
+  // counters; a write to 0x000C clears them with bit 0 and sets the freeze
+  // bit, which stops their counting, to bit 1
   output logic [1:0]        counter_bank,
   output logic [2:0]        counter_index,
   input  logic [31:0]       counter_data,
   output logic              counter_clear,
+  output logic              counter_freeze,
 
   // bytecode writes
   output logic [1:0]        bc_valid,
@@ -113,6 +115,8 @@ module rxe_reg_core (
         read_value = scratch;
       end else if (is_counter) begin
         read_value = counter_data;
+      end else if (is_clear) begin
+        read_value = {30'd0, counter_freeze, 1'b0};
       end
     end
   end
@@ -133,6 +137,7 @@ module rxe_reg_core (
       done_level <= 1'b0;
       bc_valid <= 2'b00;
       counter_clear <= 1'b0;
+      counter_freeze <= 1'b0;
       scratch <= '0;
     end else begin
       counter_clear <= 1'b0;
@@ -155,6 +160,7 @@ module rxe_reg_core (
           end
           if (command_write && is_clear) begin
             counter_clear <= command_wdata[0];
+            counter_freeze <= command_wdata[1];
           end
           if (command_write && is_code && command_addr[2]) begin
             bc_valid <= command_addr[13:12];

@@ -33,10 +33,11 @@ module rxe_reg_port #(
 
   localparam logic [31:0] ID = 32'h5258_4531;
 
-  // Revision number of the layout. Each bit comes from a wrapper of two tie cells,
-  // so that a metal-only change can set it; every such change increments it.
+  // Revision number of the layout. Every release takes the next number, whether it
+  // changes every layer or metal only. Each bit comes from a wrapper of two tie cells,
+  // so that a metal-only change can set it.
   localparam int REVISION_BITS = 8;
-  localparam logic [REVISION_BITS-1:0] REVISION = 8'h01;
+  localparam logic [REVISION_BITS-1:0] REVISION = 8'h03;
 
   logic [REVISION_BITS-1:0] revision;
 

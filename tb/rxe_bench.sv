@@ -200,6 +200,26 @@ package rxe_bench_pkg;
     int          variant;
   } done_t;
 
+  // Pipe counters of the model: issued, started, retired, matched and popped, at offsets
+  // 0x00 to 0x10 of a pipe's counters
+  localparam int PIPE_COUNTS = 5;
+
+  typedef longint pipe_counts_t [PIPE_COUNTS];
+
+  // A reported job, kept until every edge at which its pipe events can be taken has passed
+  typedef struct {
+    int           pipe;
+    longint       accept_cycle;
+    longint       last_edge;
+    pipe_counts_t counts;
+  } finished_t;
+
+  // Rows, jobs and reports taken at W to W + 3 of a write to 0x000C
+  typedef int control_edges_t [3][4];
+
+  // A job's pipe events are all taken within a few edges of its report.
+  localparam int SETTLE_EDGES = 4;
+
   class rxe_scoreboard;
     rxe_model  model;
     row_item_t row_queue [$];
@@ -214,16 +234,29 @@ package rxe_bench_pkg;
     int        next_tag;
     int        next_id;
 
-    // Counter expectations since the last clear or core reset
-    longint    issues [2];
-    longint    pops [2];
-    longint    started [2];
-    longint    retired [2];
-    longint    match_count [2];
+    // Counter expectations since the last clear or core reset. A pipe counter is known between
+    // two bounds, since a job that runs across an edge at which counting stops or starts counts
+    // only some of its events.
+    pipe_counts_t pipe_low [2];
+    pipe_counts_t pipe_high [2];
     longint    writes [2];
+    longint    rows_since_idle [2];
     longint    rows;
     longint    jobs;
     longint    reports;
+
+    // Counter control
+    bit             freeze;
+    int             control_count;
+    longint         control_edge;
+    logic [1:0]     control_data;
+    control_edges_t control_events;
+    longint         change_edges [$];
+    longint         freeze_edges [$];
+    bit             freeze_values [$];
+    int             rows_due;
+    int             jobs_due;
+    finished_t      finished [$];
 
     function new(rxe_model model);
       this.model = model;
@@ -233,21 +266,158 @@ package rxe_bench_pkg;
       reports_taken = 0;
       next_tag = 0;
       next_id = 0;
+      freeze = 0;
+      control_count = 0;
+
+      // No write yet, so that W to W + 4 lie before the first edge
+      control_edge = -10;
+      control_data = 2'b00;
+      foreach (control_events[kind, offset]) begin
+        control_events[kind][offset] = 0;
+      end
+      rows_due = 0;
+      jobs_due = 0;
+      rows_since_idle[0] = 0;
+      rows_since_idle[1] = 0;
       clear_expectations();
     endfunction
 
     function void clear_expectations();
       for (int p = 0; p < 2; p++) begin
-        issues[p] = 0;
-        pops[p] = 0;
-        started[p] = 0;
-        retired[p] = 0;
-        match_count[p] = 0;
+        for (int k = 0; k < PIPE_COUNTS; k++) begin
+          pipe_low[p][k] = 0;
+          pipe_high[p][k] = 0;
+        end
         writes[p] = 0;
       end
       rows = 0;
       jobs = 0;
       reports = 0;
+    endfunction
+
+    // Counter control, as the interface specification gives it in "Counter control": an event
+    // taken at edge C counts when the freeze bit is 0 after C. A write taken at W sets the bit
+    // at W + 1, and its clear makes every counter 0 at W + 3.
+    function void take_control(longint taken, logic [1:0] data);
+      control_count++;
+      control_edge = taken;
+      control_data = data;
+      foreach (control_events[kind, offset]) begin
+        control_events[kind][offset] = 0;
+      end
+    endfunction
+
+    function bit freeze_at(longint edge_number);
+      bit value;
+      value = 0;
+      foreach (freeze_edges[i]) begin
+        if (freeze_edges[i] <= edge_number) begin
+          value = freeze_values[i];
+        end
+      end
+      return value;
+    endfunction
+
+    local function void tally(int kind, longint edge_number, int count);
+      if (edge_number >= control_edge && edge_number <= control_edge + 3) begin
+        control_events[kind][edge_number - control_edge] += count;
+      end
+    endfunction
+
+    // One rising edge of clk, before the transfers at it
+    function void take_edge(longint edge_number);
+      if (edge_number == control_edge + 1 && control_data[1] != freeze) begin
+        freeze = control_data[1];
+        change_edges.push_back(edge_number);
+        freeze_edges.push_back(edge_number);
+        freeze_values.push_back(freeze);
+      end
+      // A row accepted since the core was last idle may still be waiting for its write bubble.
+      if (edge_number == control_edge + 3 && control_data[0]) begin
+        clear_expectations();
+        writes = rows_since_idle;
+        change_edges.push_back(edge_number);
+      end
+
+      // Rows and jobs are taken at the edge after their transfer.
+      tally(0, edge_number, rows_due);
+      tally(1, edge_number, jobs_due);
+      if (!freeze) begin
+        rows += rows_due;
+        jobs += jobs_due;
+      end
+      rows_due = 0;
+      jobs_due = 0;
+
+      while (finished.size() > 0 && finished[0].last_edge <= edge_number) begin
+        settle(finished.pop_front());
+      end
+    endfunction
+
+    // A job's pipe events count whole when counting neither stopped nor started while it ran,
+    // and between none and all of them otherwise.
+    local function void settle(finished_t job);
+      bit steady;
+      steady = 1;
+      foreach (change_edges[i]) begin
+        if (change_edges[i] > job.accept_cycle && change_edges[i] <= job.last_edge) begin
+          steady = 0;
+        end
+      end
+      for (int k = 0; k < PIPE_COUNTS; k++) begin
+        if (!steady) begin
+          pipe_high[job.pipe][k] += job.counts[k];
+        end else if (!freeze_at(job.accept_cycle)) begin
+          pipe_low[job.pipe][k] += job.counts[k];
+          pipe_high[job.pipe][k] += job.counts[k];
+        end
+      end
+    endfunction
+
+    function bit settled();
+      return finished.size() == 0;
+    endfunction
+
+    function void mark_idle();
+      rows_since_idle[0] = 0;
+      rows_since_idle[1] = 0;
+    endfunction
+
+    // Upper bound of a pipe counter now: jobs still running or settling may add all of theirs.
+    function longint pipe_bound(int p, int k);
+      longint bound;
+      bound = pipe_high[p][k];
+      foreach (finished[i]) begin
+        if (finished[i].pipe == p) begin
+          bound += finished[i].counts[k];
+        end
+      end
+      foreach (pending[id]) begin
+        if (pending[id].pipe == p) begin
+          pipe_counts_t a;
+          pipe_counts_t b;
+          a = job_counts(pending[id].result_a);
+          b = job_counts(pending[id].result_b);
+          bound += (a[k] > b[k]) ? a[k] : b[k];
+        end
+      end
+      return bound;
+    endfunction
+
+    // Pipe counters read with the core idle and every job settled become the model's values.
+    function void take_pipe_counts(int p, pipe_counts_t values);
+      pipe_low[p] = values;
+      pipe_high[p] = values;
+    endfunction
+
+    local function pipe_counts_t job_counts(job_result_t result);
+      pipe_counts_t counts;
+      counts[0] = result.issues;
+      counts[1] = 1;
+      counts[2] = 1;
+      counts[3] = (result.report[55:54] == 2'd0) ? 1 : 0;
+      counts[4] = result.pops;
+      return counts;
     endfunction
 
     // Queues of the bench
@@ -321,8 +491,9 @@ package rxe_bench_pkg;
       end
       model.write_row(int'(window), int'(row), data);
       rows_accepted++;
-      rows++;
+      rows_due++;
       writes[window[4]]++;
+      rows_since_idle[window[4]]++;
     endfunction
 
     function void accept_job(logic [63:0] desc, job_item_t item, longint cycle);
@@ -348,14 +519,14 @@ package rxe_bench_pkg;
       entry.accept_cycle = cycle;
       pending[id] = entry;
       jobs_accepted++;
-      jobs++;
-      started[entry.pipe]++;
+      jobs_due++;
     endfunction
 
     function void take_report(logic [63:0] word, longint cycle);
       pending_t entry;
       done_t record;
       job_result_t result;
+      finished_t job;
       int id;
       if ($isunknown(word)) begin
         rxe_log::fail($sformatf("report with unknown bits %h", word));
@@ -396,23 +567,36 @@ package rxe_bench_pkg;
       record.restarts = result.restarts;
       done[entry.tag] = record;
       reports_taken++;
-      reports++;
-      retired[entry.pipe]++;
-      issues[entry.pipe] += result.issues;
-      pops[entry.pipe] += result.pops;
-      if (word[55:54] == 2'd0) begin
-        match_count[entry.pipe]++;
+
+      // A report is taken at the edge of its transfer.
+      tally(2, cycle, 1);
+      if (!freeze) begin
+        reports++;
       end
+      job.pipe = entry.pipe;
+      job.accept_cycle = entry.accept_cycle;
+      job.last_edge = cycle + SETTLE_EDGES;
+      job.counts = job_counts(result);
+      finished.push_back(job);
     endfunction
 
-    // A core reset drops every job in the core, and the payload rows become unknown.
-    function void drop_core_state();
+    // A core reset drops every job in the core, the payload rows become unknown, and the
+    // counters and the freeze bit clear.
+    function void drop_core_state(longint edge_number);
       foreach (pending[id]) begin
         dropped[id] = 1;
       end
       pending.delete();
+      finished.delete();
       model.forget_payload();
       clear_expectations();
+      rows_due = 0;
+      jobs_due = 0;
+      mark_idle();
+      control_edge = -10;
+      freeze = 0;
+      freeze_edges.push_back(edge_number);
+      freeze_values.push_back(0);
     endfunction
   endclass
 
