@@ -119,17 +119,33 @@ note "output drivers moved to their ports: $port_drivers, output ports given a b
 # Clock wires on upper layers
 set_wire_rc -clock -layer $cts(wire_layer)
 
-# Macro clock pins off the register tree
+# Macro clock gates off the register tree
+# Each macro takes its clock from a clock gate of its own, whose output drives that macro alone. The gates'
+# clock pins leave the register tree and go onto the macro branch.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
 foreach inst [block_instances] {
-  set iterm [$inst findITerm $cts(macro_clock_pin)]
+  set gated_net [[$inst findITerm $cts(macro_clock_pin)] getNet]
+  set gate ""
+  if {$gated_net ne "NULL"} {
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "" || ![string match $cts(macro_gate_pattern) [[$gate getMaster] getName]] ||
+      [llength [$gated_net getITerms]] != 2} {
+    error "[$inst getName] is not clocked through a clock gate of its own"
+  }
+  set iterm [$gate findITerm $cts(gate_clock_pin)]
   if {[$iterm getNet] ne $clock_net} {
-    error "[$inst getName] is not clocked by clk"
+    error "the clock gate [$gate getName] of [$inst getName] is not clocked by clk"
   }
   $iterm disconnect
   lappend macro_clock_pins $iterm
 }
+note "macro clock gates moved onto the macro branch: [llength $macro_clock_pins]"
 
 # Register trees
 # The tree builder refuses dont_touch sinks, so the spare flops are free until the chains are stitched again.
@@ -143,7 +159,7 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_sk
 lap "register trees"
 
 # Macro branch from the clock port
-# A buffer at the port drives the macro clock pins, and the tree builder buffers that net alone.
+# A buffer at the port drives the macros' clock gates, and the tree builder buffers that net alone.
 set core_top [to_microns [[$block getCoreArea] yMax]]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(macro_root_buffer)] u_macro_clock_root]

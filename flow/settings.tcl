@@ -167,6 +167,10 @@ set spare(control_patterns) {
   u_pipe*.bubble_q* u_pipe*.rr_above* u_pipe*.next_valid* u_pipe*.next_onehot* u_pipe*.next_above*
   u_pipe*.rpt_*
 }
+# The register core and the counters each get at least two clusters within the fine pitch of their registers'
+# centre: release 2.2's change in them took ten gates of the one cluster there and five from the next.
+set spare(near_units) {u_reg_core u_counters}
+set spare(near_clusters) 2
 set spare(revision_pattern) {u_reg_port.g_revision*.u_bit.u_*}
 set spare(revision_bits) 8
 
@@ -181,6 +185,8 @@ set cts(max_sink_slew) 50
 set cts(port_buffer) BUFx4_ASAP7_75t_L
 set cts(port_driver_reach) 10.0
 set cts(macro_clock_pin) clk
+set cts(macro_gate_pattern) ICG*
+set cts(gate_clock_pin) CLK
 # The macros take their clock from a branch of their own at the clock port, and the register tree waits
 # behind a few buffers, so that the macros lead the registers and their 50 ps input hold needs no buffers.
 set cts(macro_root_buffer) BUFx24_ASAP7_75t_L

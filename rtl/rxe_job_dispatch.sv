@@ -8,6 +8,7 @@ module rxe_job_dispatch (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_port,
+  input  logic              scan_en,
 
   // descriptor port
   input  logic              jd_valid,
@@ -50,7 +51,17 @@ module rxe_job_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The register is clocked only by a transfer.
+  logic accept_clk;
+
+  rxe_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (jd_valid & jd_ready),
+    .test_enable (scan_en),
+    .gclk        (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
     accept_data <= jd_data;
   end
 
@@ -111,12 +122,26 @@ module rxe_job_dispatch (
       logic [ROW_BITS-1:0] wait_rows;
       logic                clear;
       logic                written;
+      logic                write;
+      logic                slot_clk;
 
       assign written = written_valid[p] & (written_window[p] == data[54:51]);
+      assign write = push[p] & (tail == 2'(i));
+
+      // The descriptor is clocked only by the slot's write.
+      rxe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gclk        (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        data <= accept_data;
+      end
 
       always_ff @(posedge clk) begin
-        if (push[p] && (tail == 2'(i))) begin
-          data <= accept_data;
+        if (write) begin
           wait_rows <= job_tag_rows;
           clear <= (job_tag_rows == '0);
         end else begin

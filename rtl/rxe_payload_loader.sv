@@ -8,6 +8,7 @@ module rxe_payload_loader (
   input  logic               clk,
   input  logic               rst,
   input  logic               rst_port,
+  input  logic               scan_en,
 
   // payload port
   input  logic               pl_valid,
@@ -67,7 +68,17 @@ module rxe_payload_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The register is clocked only by a transfer.
+  logic accept_clk;
+
+  rxe_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (pl_valid & pl_ready),
+    .test_enable (scan_en),
+    .gclk        (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
     accept_window <= pl_window;
     accept_row <= pl_row;
     accept_data <= pl_data;
@@ -113,8 +124,18 @@ module rxe_payload_loader (
   logic [31:0][JOB_BITS-1:0] jobs_open;
   logic [31:0][ROW_BITS-1:0] rows_open;
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 32; w++) begin
+  // Each window's counts are clocked only by the core reset or an event on the window.
+  for (genvar w = 0; w < 32; w++) begin : g_window
+    logic count_clk;
+
+    rxe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | job_added[w] | job_retired[w] | row_added[w] | row_written[w]),
+      .test_enable (scan_en),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (rst) begin
         jobs_open[w] <= '0;
         rows_open[w] <= '0;
@@ -194,14 +215,28 @@ module rxe_payload_loader (
       logic [JOB_BITS-1:0] wait_jobs;
       logic                clear;
       logic                retired;
+      logic                write;
+      logic                slot_clk;
 
       assign retired = retire_valid[p] & (retire_window[p] == window);
+      assign write = push[p] & (tail == 2'(i));
+
+      // The row and its place are clocked only by the slot's write.
+      rxe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gclk        (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        data <= accept_data;
+        window <= accept_window[3:0];
+        row <= accept_row;
+      end
 
       always_ff @(posedge clk) begin
-        if (push[p] && (tail == 2'(i))) begin
-          data <= accept_data;
-          window <= accept_window[3:0];
-          row <= accept_row;
+        if (write) begin
           wait_jobs <= row_tag;
           clear <= (row_tag == '0);
         end else begin

@@ -1138,18 +1138,26 @@ module rxe_pipe #(
   assign pick_start   = 9'(pick_restart - 10'd1);
   assign pick_matched = pick_status == STATUS_MATCH;
 
-  always_ff @(posedge clk) begin
-    if (rpt_load) begin
-      rpt_data[63:56] <= pick_job;
-      rpt_data[55:54] <= pick_status;
-      rpt_data[53:40] <= pick_matched ? pick_pattern : '0;
-      rpt_data[39:31] <= pick_matched ? pick_start : '0;
-      rpt_data[30:21] <= pick_matched ? pick_end : '0;
-      rpt_data[20:11] <= pick_matched ? pick_capture0 : '0;
-      rpt_data[10:1]  <= pick_matched ? pick_capture1 : '0;
-      rpt_data[0]     <= 1'b0;
-      rpt_window      <= pick_window;
-    end
+  // The report word is clocked only when it is loaded.
+  logic rpt_clk;
+
+  rxe_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (rpt_load),
+    .test_enable (scan_en),
+    .gclk        (rpt_clk)
+  );
+
+  always_ff @(posedge rpt_clk) begin
+    rpt_data[63:56] <= pick_job;
+    rpt_data[55:54] <= pick_status;
+    rpt_data[53:40] <= pick_matched ? pick_pattern : '0;
+    rpt_data[39:31] <= pick_matched ? pick_start : '0;
+    rpt_data[30:21] <= pick_matched ? pick_end : '0;
+    rpt_data[20:11] <= pick_matched ? pick_capture0 : '0;
+    rpt_data[10:1]  <= pick_matched ? pick_capture1 : '0;
+    rpt_data[0]     <= 1'b0;
+    rpt_window      <= pick_window;
   end
 
   assign rpt_valid = rpt_valid_q;

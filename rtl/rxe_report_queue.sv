@@ -6,6 +6,7 @@ module rxe_report_queue (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_port,
+  input  logic              scan_en,
 
   // pipe reports
   input  logic [1:0]        report_valid,
@@ -70,10 +71,23 @@ module rxe_report_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data[tail] <= push_data;
+  // Each slot is clocked only by its own write.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_clk;
+
+    rxe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (tail == 3'(i))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      fifo_data[i] <= push_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (load) begin
       mr_data <= fifo_data[head];
     end

@@ -13,8 +13,19 @@ module rxe_sram_256x128 (
   logic ce_gated;
   assign ce_gated = ce & ~scan_en;
 
+  // The macro's clock runs only in a cycle that accesses it, and in scan shift. Its
+  // output holds between accesses, as with the chip enable low.
+  logic gclk;
+
+  rxe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce_gated),
     .we_in   (we),
     .addr_in (addr),
