@@ -54,6 +54,7 @@ spare_rows_init [spare_excluded_boxes]
 set revision_placed [revision_place]
 lassign [spare_create] spare_clusters spare_cells spare_area spare_flops
 spare_record $out_dir/spares.txt
+set spare_near [spare_near_counts]
 lap "spares"
 set chains [scan_stitch]
 set chain_lengths [lmap chain $chains { llength $chain }]
@@ -169,6 +170,9 @@ note ""
 note "cells               $cells, [format %.1f $cell_area] um2"
 note "spares              $spare_cells in $spare_clusters clusters ($spare_flops flops), [format %.1f $spare_area] um2"
 note "revision tie cells  $revision_placed"
+foreach {unit near} $spare_near {
+  note [format "%-20s%d within %.0f um of %s's registers" "spare clusters" $near $spare(control_pitch) $unit]
+}
 note "utilization         [format %.1f [expr {100 * $used_area / $core_area}]] % with the spares"
 foreach flavour $threshold_flavours {
   set count [expr {[dict exists $counts $flavour] ? [dict get $counts $flavour] : 0}]

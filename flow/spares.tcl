@@ -171,6 +171,45 @@ proc spare_points {} {
       lappend points [list $x $y control]
     }
   }
+
+  # The units that a change in the register logic touches most get clusters beside the centre of their
+  # registers until that many lie within the fine pitch of it.
+  foreach unit $::spare(near_units) {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match "$unit.*" [plain_name [$inst getName]]] ||
+          ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$count} {
+      error "no registers of $unit for its spare clusters"
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set step [expr {$fine / 2}]
+    foreach offset [list {0 0} [list $step 0] [list -$step 0] [list 0 $step] [list 0 -$step]] {
+      set near 0
+      set taken 0
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance <= $fine} {
+          incr near
+        }
+        if {abs([lindex $point 0] - $x - [lindex $offset 0]) + abs([lindex $point 1] - $y - [lindex $offset 1]) < $step} {
+          set taken 1
+        }
+      }
+      if {$near >= $::spare(near_clusters)} break
+      if {!$taken} {
+        lappend points [list [expr {$x + [lindex $offset 0]}] [expr {$y + [lindex $offset 1]}] unit]
+      }
+    }
+  }
   return $points
 }
 
@@ -409,4 +448,40 @@ proc spare_record {path} {
   puts $handle [join [lsort $lines] \n]
   close $handle
   llength $lines
+}
+
+# Clusters whose tie cell lies within the fine pitch of each near unit's register centre, as {unit count ...};
+# fails when a unit has fewer than it needs
+proc spare_near_counts {} {
+  set block [ord::get_db_block]
+  set fine [to_dbu $::spare(control_pitch)]
+  set result {}
+  foreach unit $::spare(near_units) {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match "$unit.*" [plain_name [$inst getName]]] ||
+          ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set near 0
+    foreach inst [$block getInsts] {
+      if {![spare_is $inst] || ![string match "*_tie" [$inst getName]]} continue
+      lassign [$inst getLocation] tx ty
+      if {abs($tx - $x) + abs($ty - $y) <= $fine} {
+        incr near
+      }
+    }
+    if {$near < $::spare(near_clusters)} {
+      error "$unit has $near spare clusters within $::spare(control_pitch) um of its registers, under $::spare(near_clusters)"
+    }
+    lappend result $unit $near
+  }
+  return $result
 }
