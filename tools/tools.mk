@@ -49,7 +49,7 @@ SCAN_SIM = SIMULATOR="poppy sim --top scan_shift_tb -nospecify --timescale 1ns/1
 XCHECK = SIMULATOR="poppy sim --top xcheck_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
          tclsh scripts/xcheck.tcl
 
-# Directed counter freeze run of release 2.2
+# Directed counter freeze run at the edges of a write to 0x000C (tests/freeze)
 # Usage: $(FREEZE_EDGES) RTL_FOLDER_OR_NETLIST BENCH FOLDER
 FREEZE_EDGES = SIMULATOR="poppy sim --top freeze_edges_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
                tclsh scripts/freeze_edges.tcl
