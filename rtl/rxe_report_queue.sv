@@ -24,7 +24,7 @@ module rxe_report_queue (
 
   localparam int DEPTH = 8;
 
-  logic [63:0] fifo_data [DEPTH];
+  logic [DEPTH-1:0][63:0] fifo_data;
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [3:0]  count;
@@ -82,9 +82,13 @@ module rxe_report_queue (
       .gclk        (slot_clk)
     );
 
+    logic [63:0] data;
+
     always_ff @(posedge slot_clk) begin
-      fifo_data[i] <= push_data;
+      data <= push_data;
     end
+
+    assign fifo_data[i] = data;
   end
 
   always_ff @(posedge clk) begin
