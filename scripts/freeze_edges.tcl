@@ -3,15 +3,50 @@
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $project_root scripts scan_shift_sim.tcl]
 
+# Flops that the bench reaches in a netlist: its macro, the RTL register and the pin
+set netlist_flops {
+  ROW_EVENT_QN   u_counters.engine_events_q[0] QN
+  START_EVENT_QN u_counters.pipe_events_q[1]   QN
+  ISSUE_EVENT_QN u_counters.pipe_events_q[6]   QN
+  STATE_0_QN     u_reg_core.state[0]           QN
+  STATE_1_QN     u_reg_core.state[1]           QN
+}
+
+# Synthesis names a flop after its register, with a suffix after a dollar sign for the flop type.
+# Only DFFHQN and its scan twin SDFH are taken, since the bench relies on QN being inverted.
+proc flop_instance {register pin} {
+  global master pin_net
+
+  set found {}
+  foreach inst [array names master] {
+    if {$inst eq $register || [string first "$register\$" $inst] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no instance in the netlist is named after register $register"
+  } elseif {[llength $found] > 1} {
+    error "register $register matches [llength $found] instances: [join [lsort $found] {, }]"
+  }
+  set inst [lindex $found 0]
+  if {![regexp {^(DFFHQN|SDFH)x} $master($inst)]} {
+    error "register $register is $inst of $master($inst), not a DFFHQN or SDFH flop"
+  }
+  if {![info exists pin_net($inst,$pin)]} {
+    error "$inst ($master($inst)) has no $pin pin in the netlist"
+  }
+  return $inst
+}
+
 proc freeze_edges_main {design bench folder} {
-  global env master project_root
+  global env master project_root netlist_flops
   if {![info exists env(SIMULATOR)] || [string trim $env(SIMULATOR)] eq ""} {
     error "SIMULATOR names no simulator command"
   }
   file mkdir $folder
 
   # A folder is RTL with the bench's models of the macros and the clock gate; a file is a netlist with
-  # cell models from Liberty, and the bench then probes the netlist's nets (NETLIST defined).
+  # cell models from Liberty, and the bench then reaches the flops above by instance name (NETLIST defined).
   set mode [file join $folder mode.svh]
   set handle [open $mode w]
   if {[file isdirectory $design]} {
@@ -26,6 +61,11 @@ proc freeze_edges_main {design bench folder} {
     }
     set files [concat [write_cell_models [lsort -unique $cells] $folder] [list $design]]
     puts $handle "`define NETLIST"
+    foreach {macro register pin} $netlist_flops {
+      set inst [flop_instance $register $pin]
+      puts "$macro: $inst ($master($inst)) pin $pin"
+      puts $handle "`define $macro dut.\\$inst .$pin"
+    }
   } else {
     error "no RTL folder or netlist at $design"
   }

@@ -1,4 +1,4 @@
-# rxe: sign-off configuration of the flat block, release 2.1 (the 900 MHz grade)
+# rxe: sign-off configuration of the flat block, release 3.0 (the 900 MHz grade, power recovered)
 include = "signoff/rxe.limits.toml"
 design = "design.json"
 
@@ -75,7 +75,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
+# Power goals of release 3.0 on the sustained workload (the plan's power recovery): 15% below release 2.2's
+# 61.07 mW in all, and 25% below its 13.86 mW outside the macros. The macros' stated power stays in both.
+[[goal]]
+figure = "power_mw"
+max = 52.0
+
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 10.4
+
 # Faults of this project
 [[fault]]
 patch = "tests/faults/revision_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_freeze.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_enable.patch"
 fails = "bench"

@@ -1,4 +1,22 @@
 // Counter freeze at the edges of a write to 0x000C, and resets during that write
+//
+// The bench injects one event in each counter bank at the counter unit's event registers, the flops that
+// take an event at edge C: rows accepted (engine bank), jobs started in pipe 0 and instructions
+// issued in pipe 1. On RTL the bench forces the unit's event inputs in the cycle before C. On a
+// netlist it holds the QN pins of those three flops low in the cycle after C and reads the register
+// core's state from the QN pins of its two state flops, so no numbered net is named. Synthesis names
+// each flop after its RTL register with a suffix for the flop type (u_reg_core.state[0]$_SDFFE_PP0P_),
+// and scan insertion keeps the name when it swaps the cell. The runner looks the five flops up by
+// register name, defines the macros used below and stops if a register matches no flop or more than one.
+//
+// The QN pins are forced rather than the D pins because the simulator forces the whole net on a pin.
+// Synthesis shares D nets between flops (pipe_events_q[6] with u_pipe1.rd_valid), while a QN net has
+// one flop. The forces bypass the pipes and the payload loader, and on a netlist also the reset term
+// of the event registers. The run therefore covers the freeze bit, the clear and the path from the
+// event registers through the clock gates to the counters, not how events are raised. All three
+// events come in the same cycle, so a bank opened by another bank's event goes unnoticed. On a
+// netlist the run also relies on DFFHQN or SDFH flops (QN inverted) and on the binary state code of
+// the register core, which synthesis keeps along with the register names.
 `timescale 1ns/1ps
 module freeze_edges_tb;
 
@@ -56,29 +74,34 @@ module freeze_edges_tb;
   );
 
   // event injection and probes
-  // One event in each counter bank: rows accepted, pipe 0 jobs started, pipe 1 issues.
 `ifdef NETLIST
+  localparam int FORCE_AHEAD = 0;
+
   task automatic events_on();
-    force dut._041370_ = 1'b1;
-    force dut._033976_ = 1'b1;
-    force dut.net2210 = 1'b1;
+    force `ROW_EVENT_QN = 1'b0;
+    force `START_EVENT_QN = 1'b0;
+    force `ISSUE_EVENT_QN = 1'b0;
   endtask
   task automatic events_off();
-    release dut._041370_;
-    release dut._033976_;
-    release dut.net2210;
+    release `ROW_EVENT_QN;
+    release `START_EVENT_QN;
+    release `ISSUE_EVENT_QN;
   endtask
   function automatic logic core_in_start();
-    return (dut._011612_ == 1'b0) && (dut._011613_ == 1'b1);
+    return (`STATE_0_QN == 1'b0) && (`STATE_1_QN == 1'b1);
   endfunction
 `else
+  localparam int FORCE_AHEAD = 1;
+
   task automatic events_on();
-    force dut.u_counters.engine_events = 3'b001;
-    force dut.u_counters.pipe_events = 12'h042;
+    force dut.u_counters.engine_events[0] = 1'b1;
+    force dut.u_counters.pipe_events[0][1] = 1'b1;
+    force dut.u_counters.pipe_events[1][0] = 1'b1;
   endtask
   task automatic events_off();
-    release dut.u_counters.engine_events;
-    release dut.u_counters.pipe_events;
+    release dut.u_counters.engine_events[0];
+    release dut.u_counters.pipe_events[0][1];
+    release dut.u_counters.pipe_events[1][0];
   endtask
   function automatic logic core_in_start();
     return dut.u_reg_core.state == 2'd1;
@@ -86,6 +109,7 @@ module freeze_edges_tb;
 `endif
 
   int failures = 0;
+  int cases = 0;
   int acks = 0;
   logic ack_before = 0;
 
@@ -137,6 +161,7 @@ module freeze_edges_tb;
 
   // Write to 0x000C with one event taken at W + offset. W is the third clk edge after the
   // reg_clk edge that launches the request, which is the second reg_clk edge after reg_req rises.
+  // A force on the event inputs starts one edge ahead of C, a force on the event registers at C.
   task automatic write_with_event(input logic [31:0] data, input int offset, output int start_ok);
     start_ok = 0;
     fork
@@ -151,10 +176,10 @@ module freeze_edges_tb;
           if (edge_number == 3) begin
             start_ok = core_in_start();
           end
-          if (edge_number == 2 + offset) begin
+          if (edge_number == 3 + offset - FORCE_AHEAD) begin
             events_on();
           end
-          if (edge_number == 3 + offset) begin
+          if (edge_number == 4 + offset - FORCE_AHEAD) begin
             events_off();
           end
         end
@@ -170,6 +195,11 @@ module freeze_edges_tb;
     read(16'h000C, control);
   endtask
 
+  function automatic string edge_name(input int offset);
+    if (offset == 0) return "W";
+    return $sformatf("W%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
   // edges
   task automatic edge_case(input string name, input logic [31:0] first_word, input logic [31:0] data,
                            input int offset, input int expected, input int expected_freeze);
@@ -179,13 +209,14 @@ module freeze_edges_tb;
     write_word(16'h000C, first_word);
     write_with_event(data, offset, start_ok);
     counts(rows, starts, issues, control);
+    cases++;
     if (!start_ok || rows != expected || starts != expected || issues != expected || control != expected_freeze * 2) begin
       failures++;
-      $display("FAIL %-22s event at W%+0d: rows %0d starts %0d issues %0d control 0x%0h, expected %0d and 0x%0h%s",
-               name, offset, rows, starts, issues, control, expected, expected_freeze * 2,
+      $display("FAIL %s, event at %s: rows %0d starts %0d issues %0d control 0x%0h, expected %0d and 0x%0h%s",
+               name, edge_name(offset), rows, starts, issues, control, expected, expected_freeze * 2,
                start_ok ? "" : ", core not in START after W");
     end else begin
-      $display("ok   %-22s event at W%+0d: counts %0d, control 0x%0h", name, offset, rows, control);
+      $display("ok   %s, event at %s: counts %0d, control 0x%0h", name, edge_name(offset), rows, control);
     end
   endtask
 
@@ -222,6 +253,7 @@ module freeze_edges_tb;
       end
     join
     read(16'h000C, control);
+    cases++;
     $display("core reset pin low after launch + %0d clk edges: write carried out after the reset %0d, control 0x%0h",
              fall_edge, taken_after, control);
     if (control != (taken_after ? 32'h2 : 32'h0)) begin
@@ -274,6 +306,7 @@ module freeze_edges_tb;
     end
     read(16'h000C, control);
     read(16'h0180, rows);
+    cases++;
     $display("port reset after reg_clk edge %0d, %s before: core took the write %0d, control reads 0x%0h",
              fall_edge, frozen_before ? "frozen" : "counting", start_seen, control);
     if (control != (start_seen ? (frozen_before ? 32'h0 : 32'h2) : (frozen_before ? 32'h2 : 32'h0))) begin
@@ -320,6 +353,7 @@ module freeze_edges_tb;
     reg_rst_n = 1;
     repeat (8) @(posedge reg_clk);
     read(16'h000C, value);
+    cases++;
     if (value != 32'h2) begin
       failures++;
       $display("FAIL port reset while frozen: control reads 0x%0h", value);
@@ -332,15 +366,16 @@ module freeze_edges_tb;
     rst_n = 1;
     repeat (8) @(posedge reg_clk);
     read(16'h000C, value);
+    cases++;
     if (value != 32'h0) begin
       failures++;
       $display("FAIL core reset while frozen: control reads 0x%0h", value);
     end
 
     if (failures == 0) begin
-      $display("FREEZE EDGES PASS");
+      $display("FREEZE EDGES PASS, %0d cases", cases);
     end else begin
-      $display("FREEZE EDGES FAIL %0d", failures);
+      $display("FREEZE EDGES FAIL, %0d failures in %0d cases", failures, cases);
       $error("%0d failing cases", failures);
     end
     $finish;
