@@ -1,6 +1,6 @@
 # rxe build, from the platform copy to the hand-off set, and its checks
-# rtl/, tb/ and the flow build release 2.1's layout, which is checked against that release's manifest.
-# Release 2.2 is a metal-only change on it, with its RTL and bench patched in copies (eco/counter-freeze).
+# rtl/, tb/ and the flow build release 3.0 through every stage. Release 2.2 (release 2.1's layout with the
+# counter freeze made in metal only) builds from its own commit, which holds that change (README, Releases).
 
 BUILD := build/rxe
 FLOW_HOME ?= /opt/orfs/flow
@@ -17,8 +17,8 @@ SIGNOFF_CONFIG := signoff/rxe.toml
 METAL_ECO_SCRIPTS := flow/metal_eco.tcl scripts/revision_changes.tcl
 CHECK_SCRIPTS := scripts/spare_check.tcl scripts/spare_use.tcl scripts/freeze_edges.tcl
 FLOW_SCRIPTS := $(sort $(filter-out $(METAL_ECO_SCRIPTS) $(CHECK_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl)))
-# Layout, views, RTL and output folder that the own checks and the hand-off take; the release 2.2 targets
-# give them their own.
+# Layout, views, RTL and output folder that the own checks and the hand-off take; a later metal-only change
+# gives them its own.
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 CHAINS := $(BUILD)/cts/scan_chains.txt
@@ -40,7 +40,7 @@ export FLOW_HOME PLATFORM_DIR THREADS
 .DELETE_ON_ERROR:
 .PHONY: all platform synth reference equiv-synth floorplan place equiv-place sim bench early ci signoff clean FORCE
 
-all: equiv-synth equiv-place early equiv-final gds views base-check sources-2.2 layout-2.2 equiv-2.2
+all: equiv-synth equiv-place early equiv-final gds views
 
 # Inputs by content
 # Each stage keeps the hashes of its inputs and rewrites that file only when they change. A stage
@@ -160,14 +160,25 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/rxe.odb FORCE
 $(BUILD)/eco/rxe.odb: $(BUILD)/eco/inputs.sha
 	$(call logged,IN_DB=$(BUILD)/route/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/eco.log flow/eco.tcl,$(@D)/eco.out)
 
+# Leakage: cells with ample setup slack move from LVT to RVT on the routed database, without routing again
+.PHONY: leakage
+leakage: $(BUILD)/leakage/rxe.odb
+
+$(BUILD)/leakage/inputs.sha: $(BUILD)/eco/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/eco/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+
+$(BUILD)/leakage/rxe.odb: $(BUILD)/leakage/inputs.sha
+	$(call logged,IN_DB=$(BUILD)/eco/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/leakage.log flow/leakage.tcl,$(@D)/leakage.out)
+	sed -n '/^before/,/^moved to RVT/p' $(@D)/leakage.rpt
+
 # Fill, final database, netlists, parasitics and a picture
 final: $(BUILD)/final/rxe.odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/rxe.odb FORCE
-	$(call hash_inputs,$(BUILD)/eco/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
+$(BUILD)/final/inputs.sha: $(BUILD)/leakage/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/leakage/rxe.def $(CONSTRAINTS) $(FLOW_SCRIPTS) $(BUILD)/platform/ready,$(ROUTER_VERSION))
 
 $(BUILD)/final/rxe.odb: $(BUILD)/final/inputs.sha
-	$(call logged,IN_DB=$(BUILD)/eco/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
+	$(call logged,IN_DB=$(BUILD)/leakage/rxe.odb SDC=$(SDC_FLOW) OUT_DIR=$(@D) $(ROUTER) -log $(@D)/final.log flow/final.tcl,$(@D)/final.out)
 	$(call logged,IN_DB=$@ SDC=$(SDC_FLOW) SPEF_SS=$(@D)/rxe_ss.spef SPEF_FF=$(@D)/rxe_ff.spef REPORT=$(@D)/clocks.rpt $(ROUTER) scripts/clock_report.tcl,$(@D)/clock_report.log)
 	$(call logged,DEF=$(@D)/rxe.def $(ROUTER) scripts/vt_share.tcl,$(@D)/vt_share.log)
 	$(call logged,DEF=$(@D)/rxe.def IMAGE=$(@D)/rxe.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(@D)/image.log)
@@ -230,7 +241,7 @@ SEED ?= 1
 BENCH_FILES := tb/rxe_program.sv tb/rxe_model.sv tb/rxe_bench.sv $(sort $(wildcard tests/cases/*.sv)) $(sort $(wildcard tb/models/*.sv)) $(RTL) tb/rxe_tb.sv
 
 sim:
-	$(SIMULATE) $(BENCH_FILES) --top rxe_tb +test=$(TEST) +seed=$(SEED)
+	$(SIMULATE) $(BENCH_FILES) --top rxe_tb +test=$(TEST) +seed=$(SEED) +revision=$$(( $(RTL_REVISION) ))
 
 # Own checks: scan shift through every chain, and no unknown control output after reset
 
@@ -277,7 +288,7 @@ scan-enable-final: $(FINAL)/rxe.odb
 # Hold repair by stage and class, and the terms of hold at every scan input, on the final parasitics
 .PHONY: hold-report-final
 hold-report-final: $(FINAL)/rxe.odb
-	$(call logged,IN_DB=$(FINAL)/rxe.odb SDC=$(SDC_FLOW) SPEF_SS=$(FINAL)/rxe_ss.spef SPEF_FF=$(FINAL)/rxe_ff.spef STAGES="cts=$(BUILD)/cts/rxe.def route=$(BUILD)/route/rxe.def eco=$(BUILD)/eco/rxe.def" REPORT=$(FINAL)/hold.rpt CSV=$(FINAL)/hold.csv $(ROUTER) scripts/hold_report.tcl,$(FINAL)/hold_report.log)
+	$(call logged,IN_DB=$(FINAL)/rxe.odb SDC=$(SDC_FLOW) SPEF_SS=$(FINAL)/rxe_ss.spef SPEF_FF=$(FINAL)/rxe_ff.spef STAGES="cts=$(BUILD)/cts/rxe.def route=$(BUILD)/route/rxe.def eco=$(BUILD)/eco/rxe.def leakage=$(BUILD)/leakage/rxe.def" REPORT=$(FINAL)/hold.rpt CSV=$(FINAL)/hold.csv $(ROUTER) scripts/hold_report.tcl,$(FINAL)/hold_report.log)
 	sed -n '1,/^Register data/p' $(FINAL)/hold.rpt
 
 # Worst slack through each interface's ports in the functional mode, setup at SS and hold at FF, a corner a session
@@ -332,7 +343,7 @@ spare-check-final: $(FINAL)/rxe.odb
 	tail -n 1 $(FINAL)/spare_check.log
 
 own-final: spare-check-final scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final \
-           hold-report-final port-margins-final equiv-revision
+           hold-report-final port-margins-final equiv-revision freeze-edges-final freeze-edges-faults
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed
@@ -353,18 +364,17 @@ bench:
 early: $(BUILD)/place/rxe.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/rxe.def --out build/signoff-early
 
-# Whole sign-off: every stage from a clean checkout, the sign-off command and the own checks on release 2.1's
-# layout and on release 2.2's, then release 2.2's hand-off set.
+# Whole sign-off: every stage from a clean checkout, the sign-off command, the own checks, the power tables
+# from the sign-off power check, and the hand-off set.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # The own checks run even when the command fails, and either failure fails the target.
-signoff: views gds equiv-synth equiv-final base-check sources-2.2 layout-2.2 equiv-2.2
+signoff: views gds equiv-synth equiv-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-final || status=1; \
-	signoff run $(R22_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-2.2 || status=1; \
-	$(MAKE) own-2.2 || status=1; \
-	$(MAKE) handoff-2.2 || status=1; \
+	$(MAKE) power-report || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Hand-off set for chip integration, from the build in place. The manifest names the commit, the verdict of
@@ -443,138 +453,88 @@ ifneq ($(METAL_ECO_CHANGES),)
 $(eval $(call metal_eco_rules,$(METAL_ECO),$(METAL_ECO_CHANGES),))
 endif
 
-# Release 2.1's layout against its release
-# The rebuilt base must be release 2.1's layout file for file: the GDS, the final netlist and the chain file
-# carry the checksums of that release's hand-off manifest, as its run record lists them.
-RELEASE_2_1_RECORD := runs/release-2.1.rst
-.PHONY: base-check
-base-check: $(BUILD)/base-check/passed
+# Revision rehearsal: the next revision number set on a copy of the final layout through the metal-only
+# stage, so that the next metal-only change starts from a stage seen to work on this layout. The change list
+# is the one that scripts/revision_changes.tcl writes; the copy's final netlist is proved equal to the RTL
+# with the next number, and the GDS may differ from the base's in metal and via layers only.
+REHEARSAL := build/rxe-rehearsal
+REHEARSAL_REVISION = $(shell test -n "$(RTL_REVISION)" && echo $$(( $(RTL_REVISION) + 1 )))
+REHEARSAL_RTL = $(addprefix $(REHEARSAL)/rtl/,$(notdir $(RTL)))
 
-$(BUILD)/base-check/passed: $(BUILD)/final/rxe.gds $(RELEASE_2_1_RECORD)
-	mkdir -p $(@D)
-	rm -f $@
-	for file in $(BUILD)/final/rxe.gds $(BUILD)/final/rxe.v $(BUILD)/cts/scan_chains.txt; do \
-	    expected=$$(sed -n "s/^ *\([0-9a-f]\{64\}\)  $$(basename $$file)\$$/\1/p" $(RELEASE_2_1_RECORD)); \
-	    actual=$$(sha256sum $$file | cut -d' ' -f1); \
-	    if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-	        echo "base check: $$file is $$actual, release 2.1 has '$$expected'" >&2; exit 1; \
-	    fi; \
-	    echo "base check: $$file equals release 2.1 ($$actual)"; \
-	done > $@.new
-	mv $@.new $@
-	cat $@
+.PHONY: rehearsal
+rehearsal: $(REHEARSAL)/final/rxe.gds $(REHEARSAL)/equiv-final/passed
+	$(call logged,klayout -zz -rd before=$(BUILD)/final/rxe.gds -rd after=$(REHEARSAL)/final/rxe.gds -rd top=rxe -rd report=$(REHEARSAL)/final/gds_compare.rpt -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp -r scripts/gds_compare.py,$(REHEARSAL)/final/gds_compare.log)
+	cat $(REHEARSAL)/final/gds_compare.rpt
 
-# Release 2.2: the counter freeze, a metal-only change on release 2.1's layout
-# eco/counter-freeze holds the RTL patch, the bench patch and the change list. The patches apply to copies of
-# rtl/, tb/ and tests/ in build/rxe-2.2; the change list goes onto the base's final layout once base-check
-# has passed. The revision lines of the list are those that scripts/revision_changes.tcl writes for
-# revision 2, which revision-changes-2.2 confirms.
-R22 := build/rxe-2.2
-R22_ECO := eco/counter-freeze
-R22_RTL := $(addprefix $(R22)/,$(RTL))
-R22_CHANGES := $(R22_ECO)/changes.txt
-R22_SIGNOFF_CONFIG := signoff/rxe_2_2.toml
-BENCH_TREE := $(sort $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.sv))
-# The bench run that carries the freeze checks takes the place of the run whose traffic it repeats first,
-# since the bench has twelve runs at most.
-R22_RUN_FROM := +test=random +seed=2
-R22_RUN_TO := +test=counter_freeze +seed=2
-R22_OWN := FINAL=$(R22)/final VIEWS=$(R22)/views OWN=$(R22) OWN_RTL=$(R22)/rtl SWAP_RTL="$(R22_RTL)" \
-           REVISION_SOURCE=$(R22)/rtl/rxe_reg_port.sv SPARES_USED=$(R22_CHANGES) \
-           SIGNOFF_REPORT=build/signoff-2.2/report.json
+$(REHEARSAL)/changes.sha: $(BUILD)/final/rxe.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/rxe.def scripts/revision_changes.tcl $(BUILD)/platform/ready,echo revision $(REHEARSAL_REVISION))
 
-.PHONY: sources-2.2 layout-2.2 equiv-2.2 own-2.2 handoff-2.2 bench-2.2 revision-changes-2.2
-sources-2.2: $(R22)/design.json
+$(REHEARSAL)/changes.txt: $(REHEARSAL)/changes.sha
+	test -n "$(REHEARSAL_REVISION)" || { echo "no revision found in $(REVISION_SOURCE)" >&2; exit 1; }
+	$(call logged,DEF=$(BUILD)/final/rxe.def REVISION=$(REHEARSAL_REVISION) OUT=$@ $(ROUTER) scripts/revision_changes.tcl,$(REHEARSAL)/revision_changes.log)
 
-$(R22)/sources/inputs.sha: FORCE
-	$(call hash_inputs,$(RTL) $(BENCH_TREE) $(R22_ECO)/rtl.patch $(R22_ECO)/bench.patch,true)
+$(REHEARSAL)/rtl/inputs.sha: FORCE
+	$(call hash_inputs,$(RTL),echo revision $(REHEARSAL_REVISION))
 
-$(R22)/sources/ready: $(R22)/sources/inputs.sha
-	rm -rf $(R22)/rtl $(R22)/tb $(R22)/tests
-	mkdir -p $(R22)/rtl $(R22)/tb/models $(R22)/tests/cases
-	cp $(RTL) $(R22)/rtl/
-	cp $(wildcard tb/*.sv) $(R22)/tb/
-	cp $(wildcard tb/models/*.sv) $(R22)/tb/models/
-	cp $(wildcard tests/cases/*.sv) $(R22)/tests/cases/
-	patch -p1 -s --no-backup-if-mismatch -d $(R22) < $(R22_ECO)/rtl.patch
-	patch -p1 -s --no-backup-if-mismatch -d $(R22) < $(R22_ECO)/bench.patch
+$(REHEARSAL)/rtl/ready: $(REHEARSAL)/rtl/inputs.sha
+	rm -f $(@D)/*.sv
+	cp $(RTL) $(@D)/
+	sed -i "s/REVISION = 8'h[0-9A-Fa-f][0-9A-Fa-f];/REVISION = 8'h$$(printf '%02X' $(REHEARSAL_REVISION));/" $(@D)/rxe_reg_port.sv
+	grep -q "REVISION = 8'h$$(printf '%02X' $(REHEARSAL_REVISION));" $(@D)/rxe_reg_port.sv
 	cp $< $@
 
-# The design description with the copies, and every bench run told the revision that it must read
-$(R22)/design.json: design.json $(R22)/sources/ready
-	python3 -c 'import json, sys; \
-	    folder, revision, old, new = sys.argv[1:]; \
-	    design = json.load(open("design.json")); \
-	    moved = lambda paths: [folder + "/" + path if path.split("/")[0] in ("rtl", "tb", "tests") else path for path in paths]; \
-	    design["files"] = moved(design["files"]); \
-	    design["inc"] = moved(design["inc"]); \
-	    design["bench"]["files"] = moved(design["bench"]["files"]); \
-	    design["model"] = moved([design["model"]])[0]; \
-	    runs = design["bench"]["plusargs"]; \
-	    sys.exit("no bench run " + old + " in design.json") if runs.count(old) != 1 else None; \
-	    runs[runs.index(old)] = new; \
-	    design["bench"]["plusargs"] = [entry + " +revision=" + revision for entry in runs]; \
-	    print(json.dumps(design, indent=2))' $(R22) 2 "$(R22_RUN_FROM)" "$(R22_RUN_TO)" > $@
+$(REHEARSAL)/reference/rxe.v: $(REHEARSAL)/rtl/ready $(BUILD)/platform/ready
+	mkdir -p $(@D)
+	$(call logged,$(call reference,$(@D),$(REHEARSAL_RTL)),$(@D)/reference.log)
 
-$(eval $(call synthesis_rules,$(R22),$(R22_RTL),$(R22)/sources/ready))
+$(eval $(call metal_eco_rules,$(REHEARSAL),$(REHEARSAL)/changes.txt,))
+$(eval $(call prove_rules,$(REHEARSAL)/equiv-final,$(REHEARSAL)/reference,$(REHEARSAL)/final/rxe.v,-))
 
-# The change list's revision lines against those that the script writes for revision 2
-revision-changes-2.2: $(R22)/revision_changes.txt
-	grep '^connect' $< | sort > $(R22)/revision_changes.expected
-	grep '^connect' $(R22_CHANGES) | sort | comm -12 - $(R22)/revision_changes.expected > $(R22)/revision_changes.found
-	cmp $(R22)/revision_changes.expected $(R22)/revision_changes.found || \
-	    { echo "$(R22_CHANGES) lacks revision lines that scripts/revision_changes.tcl writes" >&2; exit 1; }
-	echo "revision lines: $$(wc -l < $(R22)/revision_changes.found) of the change list as the script writes them"
+# Directed run of the counter freeze at every edge from W - 1 to W + 4 of each kind of write to 0x000C, with
+# resets around the write, on the RTL and on the final netlist (tests/freeze)
+.PHONY: freeze-edges-final
+freeze-edges-final: $(FINAL)/rxe.odb
+	$(FREEZE_EDGES) $(OWN_RTL) tests/freeze/freeze_edges_tb.sv $(OWN)/freeze-edges-rtl
+	$(FREEZE_EDGES) $(FINAL)/rxe.v tests/freeze/freeze_edges_tb.sv $(OWN)/freeze-edges-final
 
-$(R22)/revision_changes.sha: $(BUILD)/final/rxe.odb FORCE
-	$(call hash_inputs,$(BUILD)/final/rxe.def scripts/revision_changes.tcl $(BUILD)/platform/ready,$(ROUTER_VERSION))
+# The directed run must fail on each planted fault of tests/freeze, with its own FAIL line
+FREEZE_FAULTS := freeze_bit pipe_freeze_late
+.PHONY: freeze-edges-faults
+freeze-edges-faults:
+	for fault in $(FREEZE_FAULTS); do \
+	    rm -rf $(OWN)/freeze-fault-$$fault && mkdir -p $(OWN)/freeze-fault-$$fault && \
+	    cp -r $(OWN_RTL) $(OWN)/freeze-fault-$$fault/rtl && \
+	    (cd $(OWN)/freeze-fault-$$fault && patch -p1 -s < $(CURDIR)/tests/freeze/$$fault.patch) || exit 1; \
+	    if $(FREEZE_EDGES) $(OWN)/freeze-fault-$$fault/rtl tests/freeze/freeze_edges_tb.sv $(OWN)/freeze-fault-$$fault/run \
+	        > $(OWN)/freeze-fault-$$fault/run.log 2>&1; then \
+	        echo "directed freeze run passed on tests/freeze/$$fault.patch" >&2; exit 1; fi; \
+	    grep -q "^FREEZE EDGES FAIL" $(OWN)/freeze-fault-$$fault/run/freeze_edges.log || \
+	        { echo "directed freeze run did not reach a verdict on $$fault" >&2; exit 1; }; \
+	    echo "directed freeze run caught tests/freeze/$$fault.patch: $$(grep '^FREEZE EDGES FAIL' $(OWN)/freeze-fault-$$fault/run/freeze_edges.log)"; \
+	done
 
-$(R22)/revision_changes.txt: $(R22)/revision_changes.sha
-	$(call logged,DEF=$(BUILD)/final/rxe.def REVISION=2 OUT=$@ $(ROUTER) scripts/revision_changes.tcl,$(R22)/revision_changes.log)
+# Power by unit and part, and each clock gate's enable duty, from the sign-off power check's instance report
+# and activity; the macros' stated powers are the specification's, read from the locked limits.
+POWER_RUN := build/signoff
+STATED_POWER = $(shell python3 -c 'import tomllib; power = tomllib.load(open("signoff/rxe.limits.toml", "rb"))["power"]["macro_mw"]; print(" ".join("--stated %s=%s" % item for item in sorted(power.items())))')
+.PHONY: power-report power-scripts-check
+power-report: power-scripts-check
+	mkdir -p $(OWN)/power
+	python3 scripts/power_table.py $(POWER_RUN)/power/instances.tsv $(FINAL)/rxe.v --report $(POWER_RUN)/report.json \
+	    $(STATED_POWER) --output $(OWN)/power/power_table.txt
+	python3 scripts/gate_duty.py $(FINAL)/rxe.v $(POWER_RUN)/activity/activity.tcl --output $(OWN)/power/gate_duty.txt
+	cat $(OWN)/power/power_table.txt
+	sed -n '/^Summary/,$$p' $(OWN)/power/gate_duty.txt
 
-$(eval $(call metal_eco_rules,$(R22),$(R22_CHANGES),$(BUILD)/base-check/passed))
-$(eval $(call views_rules,$(R22)/final,$(R22)/views))
-$(eval $(call prove_rules,$(R22)/equiv-synth,$(R22)/reference,$(R22)/synth/rxe.v,$(R22)/synth/stages))
-$(eval $(call prove_rules,$(R22)/equiv-final,$(R22)/reference,$(R22)/final/rxe.v,-))
+# The power scripts pass on a small netlist and fail with the expected reason on each bad copy
+power-scripts-check:
+	python3 scripts/power_table.py tests/power/instances.tsv tests/power/small.v --report tests/power/report.json --stated fakeram_256x64=1.69 > /dev/null
+	python3 scripts/gate_duty.py tests/power/small.v tests/power/activity.tcl > /dev/null
+	python3 scripts/power_table.py tests/power/instances_text_power.tsv tests/power/small.v --stated fakeram_256x64=1.69 2>&1 >/dev/null | grep "is not a number"
+	python3 scripts/power_table.py tests/power/instances_no_leakage.tsv tests/power/small.v --stated fakeram_256x64=1.69 2>&1 >/dev/null | grep "lacks the column leakage_w"
+	python3 scripts/power_table.py tests/power/instances.tsv tests/power/small.v --report tests/power/report.json --stated fakeram_256x64=1.5 2>&1 >/dev/null | grep "adds up to"
+	python3 scripts/gate_duty.py tests/power/small.v tests/power/activity_no_enable.tcl 2>&1 >/dev/null | grep "no activity entry for u_unit.u_gate.u_icg.ENA"
 
-layout-2.2: $(R22)/final/rxe.gds $(R22)/views/rxe_ss.lib $(R22)/views/rxe_tt.lib $(R22)/views/rxe_ff.lib \
-            revision-changes-2.2 $(R22)/final/rxe.png
-
-$(R22)/final/rxe.png: $(R22)/final/rxe.odb
-	$(call logged,DEF=$(R22)/final/rxe.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/routed_image.tcl,$(R22)/final/image.log)
-equiv-2.2: $(R22)/equiv-synth/passed $(R22)/equiv-final/passed
-
-own-2.2: layout-2.2 spare-use-2.2 gds-compare-2.2 freeze-edges-2.2
-	$(MAKE) own-final $(R22_OWN)
-
-# Directed run of the freeze at every edge from W - 1 to W + 4 of each kind of write to 0x000C, with resets
-# around the write, on the patched RTL and on the final netlist. It forces the counters' event inputs, by
-# their names in the netlist of release 2.1's layout, which the sign-off bench may not do.
-.PHONY: freeze-edges-2.2
-freeze-edges-2.2: $(R22)/final/rxe.odb
-	$(FREEZE_EDGES) $(R22)/rtl $(R22_ECO)/freeze_edges_tb.sv $(R22)/freeze-edges-rtl
-	$(FREEZE_EDGES) $(R22)/final/rxe.v $(R22_ECO)/freeze_edges_tb.sv $(R22)/freeze-edges-final
-
-# The GDS against the base's, layer by layer: only metal and via layers from M1 and V1 up may differ
-.PHONY: gds-compare-2.2
-gds-compare-2.2: $(R22)/final/rxe.gds $(BUILD)/final/rxe.gds
-	$(call logged,klayout -zz -rd before=$(BUILD)/final/rxe.gds -rd after=$(R22)/final/rxe.gds -rd top=rxe -rd report=$(R22)/final/gds_compare.rpt -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp -r scripts/gds_compare.py,$(R22)/final/gds_compare.log)
-	cat $(R22)/final/gds_compare.rpt
-
-# The used spares' distances and added delay against the plan's budget, at SS on the functional constraints
-.PHONY: spare-use-2.2
-spare-use-2.2: $(R22)/final/rxe.odb
-	$(call logged,IN_DB=$(BUILD)/final/rxe.odb SDC=$(SDC_FUNC) SPEF=$(BUILD)/final/rxe_ss.spef CHANGES=$(R22_CHANGES) START_OUT=$(R22)/start_figures.txt $(ROUTER) scripts/spare_use.tcl,$(R22)/start_figures.log)
-	$(call logged,IN_DB=$(R22)/final/rxe.odb SDC=$(SDC_FUNC) SPEF=$(R22)/final/rxe_ss.spef CHANGES=$(R22_CHANGES) START_FIGURES=$(R22)/start_figures.txt REPORT=$(R22)/final/spare_use.rpt $(ROUTER) scripts/spare_use.tcl,$(R22)/final/spare_use.log)
-	cat $(R22)/final/spare_use.rpt
-	grep -q ' used, 0 over the budget, 0 wires without a timed path$$' $(R22)/final/spare_use.rpt
-
-handoff-2.2: layout-2.2
-	$(MAKE) handoff $(R22_OWN)
-
-# The patched bench on the patched RTL, through the sign-off command
-bench-2.2: sources-2.2
-	signoff run $(R22_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-2.2-bench
 
 # Commands of the machine that the build needs
 .PHONY: tools-present
@@ -586,7 +546,7 @@ tools-present:
 # Continuous integration
 ci:
 	$(MAKE) bench
-	$(MAKE) bench-2.2
+	$(MAKE) power-scripts-check
 	$(MAKE) synth
 	$(MAKE) equiv-synth
 	$(MAKE) place
@@ -594,6 +554,6 @@ ci:
 	$(MAKE) early
 
 clean:
-	rm -rf $(BUILD) $(R22) $(PLATFORM_DIR) build/signoff-bench build/signoff-early build/signoff-2.2-bench
+	rm -rf $(BUILD) $(REHEARSAL) $(PLATFORM_DIR) build/signoff-bench build/signoff-early
 
 FORCE:
