@@ -524,7 +524,7 @@ power-report: power-scripts-check
 	    $(STATED_POWER) --output $(OWN)/power/power_table.txt
 	python3 scripts/gate_duty.py $(FINAL)/rxe.v $(POWER_RUN)/activity/activity.tcl --output $(OWN)/power/gate_duty.txt
 	cat $(OWN)/power/power_table.txt
-	sed -n '/^Summary/,$$p' $(OWN)/power/gate_duty.txt
+	sed -n '/^Flip-flops in all/,$$p' $(OWN)/power/gate_duty.txt
 
 # The power scripts pass on a small netlist and fail with the expected reason on each bad copy
 power-scripts-check:

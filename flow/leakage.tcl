@@ -3,9 +3,11 @@
 # rxe.def and leakage.rpt into OUT_DIR.
 #
 # The two flavours of a cell share its outline and pins, so a swap needs no placement or routing. A cell
-# moves when the worst setup path through any of its pins keeps leakage(slack_min) at the slow corner. Then,
-# while the worst setup slack lies under what it was before the stage, the swapped cells on the worst paths
-# go back, so the stage gives away none of the setup margin. Clock network cells, clock gates, spares and
+# moves when the worst setup path through any of its pins keeps leakage(slack_min) at the slow corner. Then
+# every endpoint whose worst path ends under leakage(slack_keep) gives back the swapped cells on that path,
+# round by round, until no such path holds a swapped cell. A path that kept leakage(slack_keep) or less
+# before the stage held no candidate, so the stage takes no path under leakage(slack_keep), and the worst
+# setup slack of the block, in either mode, stays as it was. Clock network cells, clock gates, spares and
 # revision cells stay as they are.
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -64,6 +66,12 @@ proc instance_setup_slack {inst} {
   return $worst
 }
 
+# Database name of the instance of a path point, or an empty string for a port
+proc point_instance {point} {
+  set inst [sta::sta_to_db_inst [get_property [$point pin] instance]]
+  expr {$inst eq "NULL" || $inst eq "" ? "" : [$inst getName]}
+}
+
 proc drives_clock {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} continue
@@ -119,18 +127,17 @@ set setup [worst_slack max ss]
 note [format "all swapped         setup at ss %.1f ps" $setup]
 lap "swap"
 
-# Back on the worst paths until the worst setup slack is what it was
+# Back on every path under the kept slack
 set reverted 0
 set rounds 0
-while {$setup < $setup_before - $leakage(tolerance) && $rounds < $leakage(rounds)} {
+while {$rounds < $leakage(rounds)} {
   incr rounds
   set back 0
   foreach path [find_timing_paths -path_delay max -corner ss -group_path_count $leakage(paths_per_round) \
-      -endpoint_path_count 1 -slack_max [expr {$setup_before - $leakage(tolerance)}] -sort_by_slack] {
+      -endpoint_path_count 1 -slack_max $leakage(slack_keep) -sort_by_slack] {
     foreach point [$path points] {
-      set pin [$point pin]
-      set inst_name [[sta::sta_to_db_inst [get_property $pin instance]] getName]
-      if {![dict exists $swapped $inst_name]} continue
+      set inst_name [point_instance $point]
+      if {$inst_name eq "" || ![dict exists $swapped $inst_name]} continue
       lassign [dict get $swapped $inst_name] inst name target
       $inst swapMaster [$db findMaster $name]
       dict unset swapped $inst_name
@@ -138,6 +145,7 @@ while {$setup < $setup_before - $leakage(tolerance) && $rounds < $leakage(rounds
     }
   }
   if {!$back} {
+    incr rounds -1
     break
   }
   incr reverted $back
@@ -149,7 +157,19 @@ lap "paths restored"
 set hold_ss [worst_slack min ss]
 set hold_ff [worst_slack min ff]
 note [format "after               setup at ss %.1f ps, hold at ss %.1f ps, hold at ff %.1f ps" $setup $hold_ss $hold_ff]
-note "moved to RVT        [dict size $swapped] ([llength $candidates] swapped, $reverted back)"
+note "moved to RVT        [dict size $swapped] ([llength $candidates] swapped, $reverted back in $rounds rounds)"
+set left 0
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count $leakage(paths_per_round) \
+    -endpoint_path_count 1 -slack_max $leakage(slack_keep) -sort_by_slack] {
+  foreach point [$path points] {
+    set inst_name [point_instance $point]
+    if {$inst_name ne "" && [dict exists $swapped $inst_name]} {
+      incr left
+      break
+    }
+  }
+}
+note "paths under $leakage(slack_keep) ps with a moved cell: $left"
 
 # Results
 write_db $out_dir/rxe.odb
@@ -162,8 +182,9 @@ note_cells
 lap "figures"
 note "run time            [expr {[clock seconds] - $start_time}] s"
 close_report
-if {$setup < $setup_before - $leakage(tolerance)} {
-  error [format "setup at ss is %.1f ps after the stage, against %.1f ps before" $setup $setup_before]
+if {$left > 0 || $setup < $setup_before - $leakage(tolerance)} {
+  error [format "%d paths under %.0f ps hold a moved cell, and setup at ss is %.1f ps after the stage, against %.1f ps before" \
+    $left $leakage(slack_keep) $setup $setup_before]
 }
 if {$hold_ff < $eco(hold_margin) || $hold_ss < $eco(hold_margin)} {
   error [format "hold is %.1f ps at ff and %.1f ps at ss after the stage, under the margin of %.1f ps" \

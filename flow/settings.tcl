@@ -243,10 +243,12 @@ set final(rcx_model,tt) 0
 set final(rcx_model,ff) 0
 set final(image_width) 1400
 
-# Leakage stage after routing: a cell moves from LVT to RVT when the worst setup path through it keeps this
-# much slack at SS, and the worst setup slack of the block may not fall by more than the tolerance.
+# Leakage stage after routing: a cell moves from LVT to RVT when the worst setup path through it keeps
+# slack_min at SS; a path that then ends under slack_keep takes its moved cells back. The worst setup slack of
+# the block may not fall by more than the tolerance.
 set leakage(slack_min) 150
+set leakage(slack_keep) 100
 set leakage(tolerance) 0.5
-set leakage(rounds) 30
-set leakage(paths_per_round) 200
+set leakage(rounds) 40
+set leakage(paths_per_round) 100000
 set leakage(kept_masters) ICG*
