@@ -516,13 +516,21 @@ freeze-edges-faults:
 # Power by unit and part, and each clock gate's enable duty, from the sign-off power check's instance report
 # and activity; the macros' stated powers are the specification's, read from the locked limits.
 POWER_RUN := build/signoff
+# Bounds on the clock gates' enable duty in the locked workload: bytecode bank 1 is never read, the stacks and
+# the storage gates are open in a small share of cycles, and no gate may be open all the time.
+GATE_DUTY_BOUNDS := --max-duty 'u_pipe*.u_bytecode.u_bank1.u_gate.u_icg=0.05' \
+                    --max-duty 'u_pipe*.u_stack.u_bank.u_gate.u_icg=0.5' \
+                    --max-duty 'u_loader.*=0.5' --max-duty 'u_dispatch.*=0.5' --max-duty 'u_reports.*=0.5' \
+                    --max-duty 'u_pipe*.g_context*=0.5' --max-duty 'u_pipe*.u_report_gate.u_icg=0.5' \
+                    --max-duty '*=0.99'
 STATED_POWER = $(shell python3 -c 'import tomllib; power = tomllib.load(open("signoff/rxe.limits.toml", "rb"))["power"]["macro_mw"]; print(" ".join("--stated %s=%s" % item for item in sorted(power.items())))')
 .PHONY: power-report power-scripts-check
 power-report: power-scripts-check
 	mkdir -p $(OWN)/power
 	python3 scripts/power_table.py $(POWER_RUN)/power/instances.tsv $(FINAL)/rxe.v --report $(POWER_RUN)/report.json \
 	    $(STATED_POWER) --output $(OWN)/power/power_table.txt
-	python3 scripts/gate_duty.py $(FINAL)/rxe.v $(POWER_RUN)/activity/activity.tcl --output $(OWN)/power/gate_duty.txt
+	python3 scripts/gate_duty.py $(FINAL)/rxe.v $(POWER_RUN)/activity/activity.tcl $(GATE_DUTY_BOUNDS) \
+	    --output $(OWN)/power/gate_duty.txt
 	cat $(OWN)/power/power_table.txt
 	sed -n '/^Flip-flops in all/,$$p' $(OWN)/power/gate_duty.txt
 
@@ -534,6 +542,8 @@ power-scripts-check:
 	python3 scripts/power_table.py tests/power/instances_no_leakage.tsv tests/power/small.v --stated fakeram_256x64=1.69 2>&1 >/dev/null | grep "lacks the column leakage_w"
 	python3 scripts/power_table.py tests/power/instances.tsv tests/power/small.v --report tests/power/report.json --stated fakeram_256x64=1.5 2>&1 >/dev/null | grep "adds up to"
 	python3 scripts/gate_duty.py tests/power/small.v tests/power/activity_no_enable.tcl 2>&1 >/dev/null | grep "no activity entry for u_unit.u_gate.u_icg.ENA"
+	python3 scripts/gate_duty.py tests/power/small.v tests/power/activity.tcl --max-duty '*=0.01' 2>&1 >/dev/null | grep "over its bound of 0.010"
+	python3 scripts/gate_duty.py tests/power/small.v tests/power/activity.tcl --max-duty 'u_none*=0.5' 2>&1 >/dev/null | grep "matches no clock gate"
 
 
 # Commands of the machine that the build needs

@@ -7,8 +7,9 @@
 # every endpoint whose worst path ends under leakage(slack_keep) gives back the swapped cells on that path,
 # round by round, until no such path holds a swapped cell. A path that kept leakage(slack_keep) or less
 # before the stage held no candidate, so the stage takes no path under leakage(slack_keep), and the worst
-# setup slack of the block, in either mode, stays as it was. Clock network cells, clock gates, spares and
-# revision cells stay as they are.
+# setup slack of the block, in either mode, stays as it was. Clock network cells, clock gates, spares,
+# revision cells and the synchronizers' flops, whose resolution time a slower flop would shorten, stay as
+# they are.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -95,11 +96,22 @@ set high $threshold_suffix(RVT)
 set revision [revision_cells]
 set candidates {}
 set kept 0
+set kept_synchronizers 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![string match "*_ASAP7_75t$low" $name]} continue
   if {[$inst isDoNotTouch] || [spare_is $inst] || $inst in $revision || [string match $leakage(kept_masters) $name]} {
     incr kept
+    continue
+  }
+  set kept_name 0
+  foreach pattern $leakage(kept_cells) {
+    if {[string match $pattern [plain_name [$inst getName]]]} {
+      set kept_name 1
+    }
+  }
+  if {$kept_name} {
+    incr kept_synchronizers
     continue
   }
   if {[[$inst getMaster] getType] ne "CORE"} continue
@@ -114,6 +126,10 @@ foreach inst [$block getInsts] {
   }
 }
 note "LVT cells kept      $kept (dont_touch, spares, revision, clock gates or clock network)"
+note "synchronizer flops  $kept_synchronizers kept"
+if {$kept_synchronizers == 0} {
+  error "no synchronizer flop matches leakage(kept_cells): $leakage(kept_cells)"
+}
 note "candidates          [llength $candidates] with $leakage(slack_min) ps of setup slack or more at ss"
 lap "candidates"
 

@@ -12,12 +12,17 @@ that net are not used, so a gap in the file is seen. GCLK is traced through buff
 flip-flops (DFF*, SDF* at CLK), macros (fakeram_* at clk) and further gates, and the clock ports (clk and
 reg_clk unless --clock is given) the same way for the flip-flops without a gate.
 
+--max-duty PATTERN=DUTY bounds the enable duty of every gate whose name matches the glob PATTERN (the first
+matching bound applies); the report then lists each bound with its gates and worst duty, and the script fails
+on a gate over its bound, and on a bound that matches no gate.
+
 Exits with 1 and a one-line reason on a missing file, an activity line that cannot be read, a gate pin (ENA,
 CLK, GCLK, SE) without an activity entry, a gate whose clock stands still, a gate whose GCLK reaches no
 flip-flop, macro or gate, and a netlist without a clock gate.
 """
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 
@@ -70,7 +75,18 @@ def main():
     parser.add_argument("activity", help="the sign-off activity file of the same netlist")
     parser.add_argument("--clock", action="append", metavar="PORT", help="clock port (default clk and reg_clk)")
     parser.add_argument("--output", help="file to write instead of stdout")
+    parser.add_argument("--max-duty", action="append", default=[], metavar="PATTERN=DUTY",
+                        help="bound on the enable duty of the gates that match PATTERN")
     args = parser.parse_args()
+    bounds = []
+    for entry in args.max_duty:
+        pattern, _, value = entry.rpartition("=")
+        try:
+            bounds.append((pattern, float(value)))
+        except ValueError:
+            raise Failure(f"--max-duty {entry} is not PATTERN=DUTY") from None
+        if not pattern:
+            raise Failure(f"--max-duty {entry} has no pattern")
     activity = read_activity(args.activity)
     netlist = read_netlist(args.netlist)
     clocks = args.clock or ["clk", "reg_clk"]
@@ -155,12 +171,27 @@ def main():
         out.append(f"Scan enable is not held low at {scan} gates in the workload.")
     if strays:
         out.append(f"Clock loads that are no flip-flop, macro or gate: {len(strays)}, first {strays[0]}.")
+    over = []
+    if bounds:
+        bound_rows = []
+        for pattern, limit in bounds:
+            members = [row for row in rows
+                       if next((p for p, _ in bounds if fnmatch.fnmatchcase(row[0], p)), None) == pattern]
+            if not members:
+                raise Failure(f"--max-duty {pattern} matches no clock gate")
+            worst = max(members, key=lambda row: row[1])
+            over += [f"{row[0]} has an enable duty of {row[1]:.3f}, over its bound of {limit:.3f} ({pattern})"
+                     for row in members if row[1] > limit]
+            bound_rows.append([pattern, len(members), f"{limit:.3f}", f"{worst[1]:.3f}", worst[0]])
+        out += ["", rst_table(["bound", "gates", "max duty", "worst duty", "worst gate"], bound_rows)]
     text = "\n".join(out) + "\n"
     if args.output:
         with open(args.output, "w") as handle:
             handle.write(text)
     else:
         sys.stdout.write(text)
+    if over:
+        raise Failure(f"{len(over)} gates over their duty bound: {over[0]}")
 
 
 if __name__ == "__main__":
