@@ -8,8 +8,8 @@
 # round by round, until no such path holds a swapped cell. A path that kept leakage(slack_keep) or less
 # before the stage held no candidate, so the stage takes no path under leakage(slack_keep), and the worst
 # setup slack of the block, in either mode, stays as it was. Clock network cells, clock gates, spares,
-# revision cells and the synchronizers' flops, whose resolution time a slower flop would shorten, stay as
-# they are.
+# revision cells and the synchronizers' first flops, whose resolution time a slower flop would shorten,
+# stay as they are; the second flops may move, which keeps their hold onward as it was.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -126,7 +126,7 @@ foreach inst [$block getInsts] {
   }
 }
 note "LVT cells kept      $kept (dont_touch, spares, revision, clock gates or clock network)"
-note "synchronizer flops  $kept_synchronizers kept"
+note "synchronizer flops  $kept_synchronizers first stages kept"
 if {$kept_synchronizers == 0} {
   error "no synchronizer flop matches leakage(kept_cells): $leakage(kept_cells)"
 }

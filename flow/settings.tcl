@@ -252,4 +252,4 @@ set leakage(tolerance) 0.5
 set leakage(rounds) 40
 set leakage(paths_per_round) 100000
 set leakage(kept_masters) ICG*
-set leakage(kept_cells) {*sync.stage*}
+set leakage(kept_cells) {{*sync.stage\[0\]*}}
