@@ -377,6 +377,9 @@ cluster c36), with no router violation either way.
 Release 2.2: counter freeze
 ---------------------------
 
+The make targets named in this section are those of commit 17a114e, where release
+2.2 builds.
+
 Release 2.2 adds the freeze bit, bit 1 of 0x000C, which stops the event counters
 (the interface specification, section Counter control), and sets the revision to
 0x02. It is a metal-only change on release 2.1's final layout that uses 20 spare
@@ -550,3 +553,223 @@ in the functional and the shift mode. The freeze flop's QN carries 3.9 to 4.5 fF
 (2.4 fF before the change, 11.2 fF without the buffer). The moved revision pins sit
 on tie nets and have no path as built, and the stage times them swapped. The final
 netlist equals the patched RTL (``make equiv-2.2``).
+
+Release 3.0: clock gating and leakage
+-------------------------------------
+
+Release 3.0 folds the counter freeze into the RTL and recovers power. Each macro
+takes its clock through a clock gate opened by its chip enable, and each loader and
+dispatcher queue slot, report FIFO slot, accept register, pipe report word and
+loader window count has a gate opened by its own write (the window counts also by
+the core reset). The macros' gates hang on the macro branch of the clock tree, and
+a leakage stage after the routed ECO moves cells with 150 ps of setup slack at SS
+from LVT to RVT. The change was reviewed on the RTL of 398fffa against release 2.2's
+ungated RTL (f24b8df), on the final layout of 398fffa and on the layout rebuilt
+after 80e7395, which changed the leakage stage's rule.
+
+Three kinds of run were made for the review. A lockstep simulation runs the 3.0 RTL
+and the ungated RTL side by side on the twelve runs of the locked bench (about
+668,000 core cycles) and compares, in every cycle in which they are used, the ports,
+each fetched instruction and payload, each popped stack entry, each row, job and
+report leaving a queue, the accept registers and the window counts. It found no
+difference, and it failed on the planted fault of FIFO slot 3 (12 of 12 runs). A
+directed run drives the gated bytecode store and stack beside the ungated ones. A
+gate-level run shifts random data through the final netlist for 4,000 edges with 20
+captures. Timing was read on the extracted parasitics with the functional, shift
+and layout constraints. Twenty hand mutants of the gate enables were run on the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - The leakage stage of 398fffa guarded only the block's worst setup slack,
+       which is a ``scan_en`` path. It moved 31,251 cells and took the functional
+       paths under it down to that figure. The enable of pipe 1's bytecode bank 1
+       gate fell from 201.3 to 58.3 ps at SS, every gate enable from 121.3 to
+       57.0 ps at worst, and the worst data input of the control registers from
+       79.3 to 53.2 ps (``u_loader.g_queue[1].g_slot[2].wait_jobs[3]``). Eight
+       control registers fell under the 60 ps that the plan allows a spare
+       reconnection, so a metal-only fix there would fail setup. Endpoints under
+       100 ps rose from 23 to 461.
+     - medium
+     - Fixed in 80e7395. A path that ends under 100 ps at SS takes back every
+       moved cell on it, and the stage fails if one is left (28,413 cells move).
+     - Review timing of the layout rebuilt after 80e7395: macro gate enables
+       127.7 ps or more, all gate enables 112.3 ps, control registers 78.3 ps with
+       none under 60 ps, 25 endpoints under 100 ps, hold 23.9 ps at FF and
+       34.7 ps at SS.
+   * - P2
+     - No check sees a clock gate that never closes. The bench passes 12 of 12
+       runs with every macro gate held open (either wrapper), with the window
+       gates or the accept gates held open. The planted fault covers only a gate
+       held closed, and the gate duty report fails only on missing data. The power
+       goal would catch all ten macro gates open (about 55 mW), but not one or two
+       of them. Both bytecode bank 1 gates held open add about 4.8 mW of the
+       macros' model, which gives about 51.9 mW against the 52.0 mW goal
+       (estimates, 2.42 mW a macro at full clock).
+     - medium
+     - Fixed in 74c3558 as an own check, since the bench is locked: the gate duty
+       report (``make power-report``, part of ``make signoff``) takes bounds by
+       gate group on the locked workload (bytecode bank 1 at most 0.05, stacks,
+       queue and FIFO slots, accept registers, windows, thread contexts and report
+       words 0.5, every gate 0.99) and fails on a gate over its bound. A planted
+       sign-off fault with a macro gate held open is left for the next release.
+     - ``make power-report``; seen failing on the workload's activity with bank
+       1's enable set to 1.000 (runs/own-checks.rst). Review mutant runs.
+   * - P3
+     - The leakage stage moves the ten flops of the five synchronizers
+       (``u_core_reset.u_sync``, ``u_reg_reset.u_sync``,
+       ``u_reg_core.u_request_sync``, ``u_reg_port.u_done_sync``,
+       ``u_reg_port.u_core_reset_sync``) from LVT to RVT under both rules. The
+       slower flops resolve less well. The request synchronizer's first stage
+       keeps 894.7 ps instead of 943.7 ps at SS, and the core reset synchronizer
+       932.8 ps instead of 964.2 ps. The functional mode bounds ``reg_rst_n`` to
+       one core period, but the layout constraints time that pin against the
+       10 ns ``reg_clk``, so the stage cannot see this bound. The first stage's
+       setup rises from 4.2 to 6.2 ps and the bound's slack falls from 62.0 to
+       60.4 ps. No MTBF figure was computed. The resolution time left is still
+       close to a full period.
+     - low
+     - Fixed in 74c3558 and 13d81cc: the stage keeps each synchronizer's first
+       flop (``*sync.stage[0]*``, five) at LVT, and fails if none matches. Keeping
+       the second flops too left 18.7 ps of hold at FF at sign-off from the
+       register port reset synchronizer's second flop, under the 20 ps margin, so
+       those may move. The functional mode's bounds on the reset pins are still
+       not timed in the stage; the loads' effect on them (1.6 ps) stays.
+     - Leakage stage report (``synchronizer flops 5 first stages kept``); review timing of
+       both final layouts in the functional mode.
+   * - P4
+     - The payload bank gates hardly ever close. In ``test=workload`` their duty is
+       0.979 (pipe 0) and 0.972 (pipe 1), because every issue reads both banks.
+       Only bytes o to o+6 are used, and they lie in one bank whenever offset
+       bits 3:0 are 9 or less. That holds for 102,312 of the workload's 161,311
+       reads (63 %). If only the needed bank were opened, the macros' model would
+       save about 2.7 mW (estimate, 2.69 pJ a cycle for each macro).
+     - low
+     - None for this release, which meets its goal at 47.13 mW. Proposed for the
+       next one: a bank read enable from ``ad_valid`` and
+       ``ad_offset[4:0]``, since the payload gate enables keep 128.8 ps at SS.
+     - Review lockstep run (duty and read counts). None yet for the change.
+   * - P5
+     - Two new cases have no test. The bench never places a bytecode write next
+       to a fetch from the same bank (0 times in 12 runs). The interface
+       specification, section Requests that meet, lets software write one program
+       while others run. Nothing checks on a netlist that every gate runs in
+       shift and that no macro is enabled in shift either. Equivalence holds
+       ``scan_en`` at 0, the scan shift check passes through no macro gate, and
+       the sign-off mutant of a gate's test enable was judged equivalent.
+     - low
+     - Both cases hold (see below). Proposed for the next release: a bench run
+       that writes words of bank 1 while threads fetch from it, and gate pulse and
+       macro enable counts in the scan shift check.
+     - Review directed store run, which passes and fails when the gate ignores
+       writes. Review gate-level shift run, which passes and fails with one gate's
+       ``SE`` forced low and one macro's ``ce_in`` forced high.
+   * - P6
+     - The specification of 80e7395 still lists the clock gates as one per thread
+       context and one per counter bank (section Clocks, resets and modes). It
+       describes neither the new gates nor the leakage stage. It gives the macros'
+       lead at SS as 150 to 175 ps (section Timing budget), but the layout gives
+       133.6 ps at least (``u_pipe0.u_payload.u_bank_lo``, mean 154.6 ps). The
+       integration notes promise a lead of at least 86.9 ps at FF, and the layout
+       gives 83.5 ps, which still covers the 75 ps that the macros need. The text
+       being drafted describes the leakage stage's first rule.
+     - low
+     - Fixed in the text of release 3.0: the gates by group, the macros' gates in
+       shift and capture, the stage's rule of 80e7395 and the lead figures of 3.0
+       (plan, sections Clocks, resets and modes, Clock gating and leakage and
+       Timing budget; integration notes).
+     - None (document).
+
+The other cases held. The pipe writes a bytecode word in the AD slot that follows a
+skipped issue, so a fetch can come at the next edge. The gate's enable is the bank's
+chip enable itself, so it opens at both edges. In the directed run, bank 1's gate
+opened twice for a write and the fetch after it, bank 0's stayed closed, and the
+fetch returned the new word. 200,000 random accesses then matched the ungated
+store.
+
+One thread cannot push and pop on consecutive cycles, because its next issue comes
+seven cycles later. Other threads push and pop back to back 2,446 times in the
+workload, and every popped entry matched. A push and a pop of one entry on
+consecutive edges returned the pushed entry with the stack gate open at both edges.
+
+A row write and a compare read cannot meet in one cycle. The write takes the AD slot
+after an issue was skipped, so ``ad_valid`` is 0 then. The runs saw 0 such cycles,
+as in release 2.2.
+
+A queue slot is written as it is read only when the queue is empty (head equal to
+tail). That happened 426, 900 and 886 times in the workload for the loader, the
+dispatcher and the FIFO, and nothing reads the slot while the queue is empty. A
+full loader or dispatcher queue takes no write, because ready keeps at most two
+entries at any push, and the FIFO refuses a report when it is full. The FIFO's
+output register still loads a stale slot while ``mr_valid`` is low, as before.
+
+The window count gates take the core reset. In ``test=core_reset`` and
+``test=reset_length``, 165 and 877 counts were nonzero when the reset began, and all
+were 0 after it. Without ``rst`` in the enable, three runs fail. The registers
+without reset are not read until written, and the four-state check passes on the
+RTL and on the final netlist.
+
+In shift, all 117 gates of the final netlist ran on 4,000 of 4,000 edges, and no
+macro was enabled. In capture the gates follow their enables. A capture can still
+write a macro (once in 20 captures), as in release 2.2, since the chip enables are
+held off in shift only, so test patterns treat the macros as unknown.
+
+The macro gate enables come from registers (``ad_valid``, ``ad_pc``, ``bubble_q``,
+``bc_valid``, the NX stage and the loader's queue head) through a few gates. A
+skipped issue simply leaves ``ad_valid`` at 0, because nothing is predicted. Their
+worst setup is 127.7 ps at SS (pipe 0's stack, from ``nx_hit``), and their hold at FF
+is 202.5 ps or more. The worst hold at FF into a macro pin is 74.1 ps
+(``command_wdata[28]`` into ``wd_in[60]`` of pipe 0's bytecode bank 0). The final
+netlist was proved equal to the RTL, and its 117 ICGx2 cells match the RTL's gates
+(48 contexts, 3 counter banks, 10 macros, 2 accept registers, 12 queue slots, 8 FIFO
+slots, 2 report words, 32 windows).
+
+Timing in ps, at SS for setup and at the named corner for hold, with the layout
+constraints unless stated:
+
+========================================== ============ ============ ============
+end                                        before stage 398fffa      80e7395
+========================================== ============ ============ ============
+macro gate enables, setup                  125.9        58.3         127.7
+all gate enables, setup                    121.3        57.0         112.3
+all gate enables, hold at FF               64.6         70.0         70.0
+control registers' data inputs, setup      79.3         53.2         78.3
+endpoints under 100 ps                     23           461          25
+``reg_rst_n`` bound, functional mode       62.0         60.4         60.4
+request synchronizer stage 0 to 1          943.7        894.7        894.7
+hold at FF, worst                          24.1         23.9         23.9
+hold at FF into a macro pin                68.8         74.1         74.1
+macro lead, least at SS / FF               133.6 / 83.5 133.6 / 83.5 133.6 / 83.5
+========================================== ============ ============ ============
+
+Hand mutants of the new enables on the locked bench (runs that fail, of 12):
+
+=================================================================== =========
+mutant                                                              runs
+=================================================================== =========
+window gate without ``rst``                                         3
+window gate without ``job_added``, ``row_added``                    6, 8
+window gate without ``job_retired``, ``row_written``                11, 11
+loader slot gate on any push of its pipe                            12
+dispatcher slot gate on any push of its pipe                        8
+FIFO slot gate on any push                                          5
+report word gate on ``next_valid`` alone, or held open              4, 4
+macro gate closed on writes (either wrapper), stack gate on push    12, 12
+macro gates held open (either wrapper)                              0
+window gates or accept gates held open                              0
+accept gates on ``pl_valid`` or ``jd_valid`` alone                  0
+macro gates' test enable held at 0                                  0
+=================================================================== =========
+
+The accept gates that open on valid alone change no value that is used, since an
+accept register is read only in the cycle after its transfer. The gates held open
+change power alone (finding P2). The macro gates' test enable matters only in shift,
+which the bench does not run (finding P5).

@@ -60,12 +60,21 @@ Power
 -----
 
 VDD and VSS enter on M9 straps across the whole block, 17 pin shapes each. The
-static drop of the sustained workload is 0.71% on VDD and 0.60% on VSS at TT with
+static drop of the sustained workload is 0.64% at TT with
 ideal supplies on those pins, against a limit of 3% per rail. The limit covers the
 block alone: a level above that adds its own drop must share the 3% out between
-the levels, since the drops add. The workload draws 61.1 mW at TT with ``clk`` at
-900 MHz, of which the SRAMs take 47.2 mW at their stated 1.69 mW for each 256x64 and
-2.82 mW for each 256x128 (1.5 and 2.5 mW at 800 MHz, scaled with the clock).
+the levels, since the drops add. The workload draws 47.15 mW at TT with ``clk`` at
+900 MHz in release 3.0 (61.07 mW in release 2.2). The SRAMs take 37.85 mW of it in
+two parts: 21.42 mW of stated power, the specification's 1.69 mW for each 256x64
+and 2.82 mW for each 256x128 (1.5 and 2.5 mW at 800 MHz, scaled with the clock),
+added to every macro whatever its activity, and 16.43 mW from the macros' own
+model, which charges 1.345 pJ on every clock edge that reaches a macro and 0.129 mW
+of leakage (25.79 mW in release 2.2, when every macro was clocked every cycle).
+Release 2.2's notes gave the SRAMs 47.2 mW "at their stated" figures; those were
+21.42 mW, and the rest was the model. The logic takes 9.30 mW (13.86 in release
+2.2). From release 3.0 each SRAM's clock passes a gate opened by its access, so a
+level above that models production memories should expect the model's part to
+shrink further, and the stated part to follow its own activity figures.
 
 Clocks
 ------
@@ -82,20 +91,22 @@ port's own wire; the views hold that wire, about 3.3 ps more on ``clk``.
 ==================================== ========= ========= =========
 figure                               SS        TT        FF
 ==================================== ========= ========= =========
-``clk`` mean arrival, port driven    346.9 ps  259.2 ps  210.8 ps
+``clk`` mean arrival, port driven    406.3 ps  301.7 ps  243.7 ps
 by BUFx4_ASAP7_75t_R
-``clk`` mean arrival, no driver      317.6 ps  --        196.6 ps
-``reg_clk`` mean arrival, port       78.0 ps   57.4 ps   46.1 ps
+``clk`` mean arrival, no driver      374.2 ps  --        227.8 ps
+``reg_clk`` mean arrival, port       74.5 ps   55.2 ps   44.4 ps
 driven by BUFx4_ASAP7_75t_R
-``reg_clk`` mean arrival, no driver  57.7 ps   --        36.5 ps
-``clk`` port registers, widest       10.6 ps   9.5 ps    9.2 ps
+``reg_clk`` mean arrival, no driver  58.7 ps   --        36.9 ps
+``clk`` port registers, widest       16.6 ps   13.5 ps   13.5 ps
 spread from that mean
-``reg_clk`` port registers, widest   3.2 ps    2.2 ps    1.7 ps
+``reg_clk`` port registers, widest   1.7 ps    1.1 ps    0.8 ps
 spread from that mean
 ==================================== ========= ========= =========
 
-The SRAM clock pins lead the register tree inside the block, by at least 86.9 ps at
-FF, for the macros' input hold. The level above sees only the block's clock ports.
+The SRAM clock pins lead the register tree inside the block, by at least 83.5 ps at
+FF (133.6 ps at SS), for the macros' input hold; from release 3.0 each passes its own
+clock gate. The core clock's insertion grew by about 60 ps in release 3.0, since
+the register tree waits behind seven delay buffers for that lead. The level above sees only the block's clock ports.
 
 Port margins
 ------------
@@ -109,10 +120,10 @@ left out.
 =============== ============== ============== =============== ===============
 interface       input setup    input hold     output setup    output hold
 =============== ============== ============== =============== ===============
-``pl_``         +223.7 ps      +29.2 ps       +336.1 ps       +68.6 ps
-``jd_``         +158.0 ps      +31.2 ps       +267.3 ps       +74.2 ps
-``mr_``         +104.4 ps      +31.9 ps       +186.8 ps       +39.6 ps
-``reg_``        +2,863.0 ps    +25.5 ps       +3,835.7 ps     +41.8 ps
+``pl_``         +150.2 ps      +32.6 ps       +328.7 ps       +59.1 ps
+``jd_``         +123.8 ps      +28.0 ps       +266.2 ps       +64.9 ps
+``mr_``         +77.9 ps       +36.6 ps       +127.5 ps       +39.2 ps
+``reg_``        +2,968.6 ps    +33.0 ps       +3,973.0 ps     +61.1 ps
 =============== ============== ============== =============== ===============
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
@@ -130,7 +141,16 @@ are on the scan chains. A later metal-only revision changes wiring only, keeps
 every cell and the block's abstract, and comes with its own hand-off set and
 revision number.
 
-Release 2.2 is such a revision: the counter freeze (bit 1 of 0x000C) and revision
+Release 3.0 is a new base: every layer is new, with the counter freeze in the
+logic, revision 0x03, the same ports, outline, pin order and register map, and 715
+spare cells in 55 clusters (55 spare flops on the chains), two of them beside the
+register core. Its clock gates (117, of which 10 in front of the SRAMs) open on a
+write or an access, and ``scan_en`` opens all of them. The payload and descriptor
+ports' valid and ready now also enable the accept registers' gates, within the
+same port budgets (the input setup margins above are lower than 2.2's by that).
+Test patterns are made for release 3.0's netlist.
+
+Release 2.2 was a revision of release 2.1: the counter freeze (bit 1 of 0x000C) and revision
 0x02, with 21 spare cells connected and wiring changed on M2 to M7 only. The
 block's outline, pins and port timing are those of release 2.1 within 1 ps (the
 table above is release 2.2's); its LEF abstract holds the lines of 2.1's, with the
@@ -211,4 +231,5 @@ Estimates
 The SRAMs have a typical view only. Every path that starts or ends at a macro,
 and so the setup and hold figures of the pipes' SRAM reads and writes, rests on
 that view with twice the cells' derate. The SRAMs' share of the power is their
-stated figure, not a simulation.
+stated figure plus their model's clock energy on the edges that reach them, not a
+simulation of a production memory.

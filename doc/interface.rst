@@ -104,10 +104,12 @@ low half. Bytecode reads return 0. Any other address reads 0 and ignores writes.
 Revision
 ~~~~~~~~
 
-The revision register reads the revision of the layout, an 8-bit number. Release
-2.1 reads 0x01 and release 2.2, its first metal-only change, 0x02. Each metal-only change of a layout (a change that keeps the base
-layers: the same cells in the same places) increments it by one, so that software
-can tell the metal revisions of one base apart; a new base may set it afresh. Each
+The revision register reads the revision of the layout, an 8-bit number that
+counts releases: every release takes the next number, whether it is a new base
+(every layer changed) or a metal-only change of a base (the same cells in the same
+places), so that software can tell every release apart. Release 2.1 reads 0x01,
+release 2.2 (a metal-only change of 2.1) 0x02, and release 3.0 (a new base, with the
+counter freeze in its logic and the same register map) 0x03. Each
 bit comes from a pair of tie cells, one of each value, and a metal-only change
 connects the bit to the other cell of its pair. The revision register is answered
 in the ``reg_clk`` domain like ID and status, so it can be read while the core is

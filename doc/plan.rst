@@ -311,6 +311,17 @@ are ``u_pipeN.u_payload.u_bank_lo.u_ram``, ``u_pipeN.u_payload.u_bank_hi.u_ram``
 fakeram_256x64, and no other macro. The withdrawn 256x256 macro is deleted from the
 build's copy of the platform, so no step can instance it.
 
+From release 3.0 each macro takes its clock through a clock gate of its own
+(``u_gate`` in its wrapper), opened by the macro's chip enable: a bytecode bank
+when a fetch selects it or the register port writes it, a stack on a push or a
+pop, a payload bank on a row write or a compare read. The chip enables are formed
+from registers of the stage before (``ad_valid``, ``ad_pc``, ``bubble_q``, the NX
+stage's registers) through a few gates, so the enable lies on no fetch, stack or
+compare loop and needs no earlier copy. A macro's output register loads only on an
+access, with the gate as with the chip enable, so no logic sees a different value
+in a cycle the macro was not read. ``scan_en`` opens every gate, and the chip
+enables stay held off while it is 1.
+
 Rows and jobs on one window
 ---------------------------
 
@@ -374,8 +385,11 @@ port reset alone leaves the core running. A request that the core has already
 taken completes there with the address and data it took, and the register port
 forwards nothing new until the core has finished it.
 
-The synchronized reset is ORed into the enable of every clock gate, so gated
-registers see it.
+The synchronized reset is ORed into the enable of every clock gate in front of
+registers with a reset (thread contexts, counters, the loader's window counts), so
+gated registers see it. Storage without a reset (queue and FIFO slots, accept
+registers, report words) and the macros hold nothing that a reset must clear, and
+their gates open on a write or an access alone.
 
 Modes. ``func`` is normal operation. In ``shift`` ``test_mode`` is 1 and both
 clocks run at 10 ns. ``scan_en`` is 1 while the chains shift and 0 for a capture,
@@ -388,7 +402,10 @@ no chain changes clock, and no chain ends on a synchronizer's first stage.
 Consecutive flops of a chain share their clock buffer or gate wherever they can,
 and the scan flops are RVT, so that a stitch, which has no logic, nearly always
 meets the hold margin without a delay cell. The clock gates are ICG cells with
-their test enable on ``scan_en``: one per thread context and one per counter bank.
+their test enable on ``scan_en``: one per thread context and one per counter bank,
+and from release 3.0 one per macro, loader and dispatcher queue slot, report FIFO
+slot, accept register, pipe report word and loader window (the section Clock
+gating and leakage).
 
 Floorplan
 ---------
@@ -425,7 +442,7 @@ fix found after the base is fixed can be made in metal alone. The revision regis
 of tie cells in its own wrapper (``rxe_revision_bit``). Synthesis and layout keep
 both cells and the bit's net (dont_touch), and placement puts each pair beside the
 first cell that reads the bit. A metal-only change moves the bit's readers to the
-other cell of its pair, and each such change increments the number.
+other cell of its pair, and every release takes the next number.
 
 The spares sit in clusters of 13 cells. The mix follows the fixes that a late change
 in the control logic usually needs: a missing term in a condition, an inverted or
@@ -513,6 +530,13 @@ buffer), against the 60 ps above. Cluster 23, the only one beside the register
 core, gave 9 of its 11 gates, so five signals cross the 31 um to cluster 24: a
 change of this size in the register core takes a second cluster.
 
+From release 3.0 placement gives the register core and the counters at least two
+clusters each within 15 um of their registers' centre, and fails and reports
+otherwise: release 3.0 has two by each (55 clusters, 715 cells, 1.8% of the 40,624
+synthesized cells). Every release takes the next revision number, whether a new
+base or a metal-only change; release 3.0 reads 0x03, and ``make rehearsal`` sets
+0x04 on a copy of its final layout through the metal-only stage.
+
 ============================== =============================================
 figure                         release 2.1 (placement and final reports)
 ============================== =============================================
@@ -525,6 +549,49 @@ spare flops' power at TT       about 0.1 mW at 900 MHz, mostly their clock
                                pins (estimate, default activity)
 ============================== =============================================
 
+Clock gating and leakage
+------------------------
+
+Release 3.0 recovers power where the sign-off power check of release 2.2 showed
+it spent for nothing. Of its 61.07 mW on the sustained workload at TT, 21.42 mW is
+the SRAMs' stated power (the specification's figures added to each macro whatever
+its activity), 25.79 mW the macros' model, which charges 1.345 pJ on every clock
+edge of every macro, read or idle, 7.63 mW flops and clock gates, 4.12 mW the clock
+tree and 2.11 mW other logic, 1.36 mW of all of it leakage. Bytecode bank 1 of
+each pipe is never read in the workload and the stacks are almost idle, yet each
+cost 2.42 mW; storage that holds a value for hundreds of cycles was clocked every
+cycle, about 1.05 uW a flop against 0.09 uW for a gated context flop.
+
+The fixes follow the causes. A storage entry is clocked only when written: each
+loader queue slot (the row, its window and row number; the wait count and the
+clear flag still count every cycle), each dispatcher queue slot (the descriptor),
+each report FIFO slot, both accept registers (opened by the port's transfer), each
+pipe's report word (opened by its load) and each loader window's open job and row
+counts (opened by the core reset or an event on the window) has a gate of its own,
+so the tree below the gate stops. Each macro's clock passes a gate opened by its
+chip enable (section Memories). The gates' enables come from registers through a
+few gates, or from the payload and descriptor ports' valid and ready, within the
+ports' budgets. The macros' gates hang on the macro branch of the tree, and the
+register tree waits behind delay buffers until the macros lead it by the 75 ps
+that their input hold needs at FF, as before.
+
+Leakage comes last, in a stage after the routed ECO: every LVT cell outside the
+clock network, the clock gates, the spares, the revision cells and the
+synchronizers' first flops (whose speed sets the resolution time) whose worst setup
+path at SS keeps 150 ps moves to its RVT twin, which has the same outline and
+pins, so nothing is placed or routed again. Then every endpoint whose worst path
+ends under 100 ps gives back the moved cells on that path, round by round. A path
+that kept 100 ps or less before the stage held no moved cell, so the stage takes no
+path under 100 ps and gives none of the grade's margin away, in either mode. The
+stage fails if a path under 100 ps still holds a moved cell, if setup ends below its
+start, or if hold ends below the ECO's margin.
+
+The macros' model charges its clock energy whether or not a macro is selected,
+while a compiled production memory charges far less when it is not. The saving from
+gating the macros' clocks is therefore the model's figure and is stated apart from
+the logic's (the run record of the power recovery). The stated SRAM power stays in
+every figure, and the supply drop is judged at that power.
+
 Timing budget
 -------------
 
@@ -534,7 +601,8 @@ read is 218 ps, or 240 ps with the 10% derate for its typical-only view. The mac
 need 50 ps of hold on every input, so their clock pins are driven ahead of the flop
 tree, by at least 75 ps at FF. Hold does not follow the period, so the lead's floor
 is the same in both grades. The delay buffers that make the lead are about twice as
-slow at SS, where the lead is 150 to 175 ps. The AD stage and the path from NX to
+slow at SS, where the lead is 150 to 175 ps (release 3.0, with the macros' clock
+gates: 133.6 to 165.5 ps). The AD stage and the path from NX to
 the stack address pay for that lead, less the macros' 50 ps of setup, and the RD
 stage gains it.
 

@@ -42,6 +42,10 @@ metal-only rehearsal, rev 2 5c3c7dd metal ECO   +35.9     0        +24.1      --
 release 2.1                 1ead283 sign-off    +70.2     0        +20.5      0         0     8,764.9
 2.2 counter freeze, working a808784 sign-off    +70.2     0        +20.5      0         0     8,764.9
 release 2.2                 17a114e sign-off    +70.2     0        +20.5      0         0     8,764.9
+3.0, storage and SRAM gates b3f1776 sign-off    +80.1     0        +20.8      0         --    8,413.2
+3.0, leakage, worst guard   398fffa sign-off    +68.3     0        +20.6      0         0     8,432.2
+3.0, leakage, every path    80e7395 sign-off    +70.1     0        +20.6      0         0     8,432.2
+3.0, working build          13d81cc sign-off    +71.9     0        +20.6      0         0     8,432.2
 =========================== ======= =========== ========= ======== ========== ========= ===== ==========
 
 The rows marked *final STA* are the project's own timing of the final layout with
@@ -73,6 +77,8 @@ set in metal on a copy of release 2.1's layout; not a release; its targets and
 configuration are in release 2.1's commit), counter-freeze-eco.rst (release 2.2: the
 counter freeze in metal only on release 2.1's layout, its spares, distances and
 delays, frozen figures, timing, equivalence, GDS layers and bench) and
-release-2.2.rst (its release build). The run on c9cd195 failed only the die area goal and the record
+release-2.2.rst (its release build), power-recovery.rst (release 3.0: power by part and
+unit before and after, each fix with its saving and timing cost, gate enable duties, the
+model's share and each attempt) and release-3.0.rst (its release build). The run on c9cd195 failed only the die area goal and the record
 of figures (second-pass.rst).
 signoff.csv is written by the sign-off command's ``--record`` option, not by hand.

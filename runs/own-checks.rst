@@ -240,3 +240,44 @@ From release 2.2 ``flow/metal_eco.tcl`` also fails on failing ends of the layout
 built. With constraints that add 150 ps of setup uncertainty on ``clk`` to the
 flow's, on release 2.2's change list, it stopped with ``timing fails as built: 267
 setup at ss, 0 setup at ff, 0 hold at ss, 0 hold at ff failing ends``, exit 1.
+
+Release 3.0 checks
+------------------
+
+The directed freeze run moved to tests/freeze (``make freeze-edges-final``) and now
+reaches a netlist through the counters' event flops and the register core's state
+flops by their register names, which every synthesis of the RTL keeps, instead of
+release 2.1's numbered nets. It passes on the RTL and on release 3.0's final netlist
+(74 cases each). ``make freeze-edges-faults`` runs it on two patched copies of the
+RTL and requires it to fail on both: tests/freeze/freeze_bit.patch (the bit takes
+bit 0 of the word) gave ``FREEZE EDGES FAIL, 38 failures in 74 cases`` and
+tests/freeze/pipe_freeze_late.patch (the pipe banks see the bit one edge late)
+``FREEZE EDGES FAIL, 2 failures in 74 cases``, on the working build of commit
+80e7395. The runner also failed on a synthesized netlist with one event flop
+renamed (``no instance in the netlist is named after register ...``) and on a copy
+with pipe 1's gate reading the inverted bit (33 failures).
+
+``scripts/power_table.py`` and ``scripts/gate_duty.py`` run on tests/power, a
+15-instance netlist with its power report and activity, in ``make
+power-scripts-check`` (part of ``make ci``), which requires each to pass on it and
+to fail with its reason on a bad copy: a power that is not a number (``a power of
+u_unit.bits[0]$_DFF_P_ is not a number``), a missing column (``the header lacks the
+column leakage_w``), a wrong stated SRAM power (``the table adds up to 4.119 mW but
+tests/power/report.json has power_mw 4.309 mW``), a gate's enable missing from the
+activity, a gate over its duty bound and a bound that matches no gate. On release
+2.2's files the table failed alike on a copy with renamed instances. The gate duty
+bounds of ``make power-report`` failed on a copy of release 3.0's workload activity
+with bytecode bank 1's gate enable at duty 1.000: ``u_pipe0.u_bytecode.u_bank1.
+u_gate.u_icg has an enable duty of 1.000, over its bound of 0.050``, exit 1.
+
+The placement stage counts the spare clusters within 15 um of the register core's
+and the counters' registers and fails under two. On release 3.0's placed database,
+with four asked, it gave ``u_reg_core has 2 spare clusters within 15.0 um of its
+registers, under 4``.
+
+The leakage stage fails when a path under 100 ps at SS still holds a moved cell or
+setup ends under its start, and when hold ends under the ECO's margin. Its first
+version read the revert step's bound in the wrong unit, stopped reverting at
+0.1 ps, and failed with ``setup at ss is 0.1 ps after the stage, against 48.8 ps
+before``, exit 1. It also fails when no synchronizer flop matches its kept names
+(not seen failing: the names are in settings.tcl and match five flops).
