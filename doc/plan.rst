@@ -275,6 +275,16 @@ bank bytes 16 to 31. When the offset lies in the upper half of a row, the low ba
 reads the next row. Bytes ``o`` to ``o+6`` then always lie inside the 32 bytes read,
 so no compare needs a second access.
 
+From release 3.1 a compare read enables only the bank or banks that hold bytes ``o``
+to ``o+6``. With ``o[4]`` the half of the row that holds the offset, that half's
+bank is read; the other bank is read too when ``o[3:0]`` is 10 or more, since the
+six bytes beyond then cross the 16-byte boundary (into the high half of the same
+row, or from the high half into the next row's low half). So a compare at
+``o[3:0]`` of 0 to 9 reads one bank and one at 10 to 15 reads both. A row write
+enables both banks. The enables come from ``ad_offset`` and ``ad_valid``, the
+registers that form the read address, through three gates. A bank that is not read
+keeps its last output, and no byte of the compare is taken from it.
+
 Writes. A payload row or a bytecode word is written in the AD cycle that follows an
 IS cycle in which the pipe issued nothing. A pending write makes the scheduler skip
 one issue, so a write waits at most one cycle for its slot. One bubble serves a

@@ -434,7 +434,7 @@ module rxe_pipe #(
     .scan_en   (scan_en),
     .rd_en     (ad_valid),
     .rd_window (ad_window),
-    .rd_half   (ad_offset[8:4]),
+    .rd_offset (ad_offset[8:0]),
     .wr_en     (bubble_q & wr_valid),
     .wr_window (wr_window),
     .wr_row    (wr_row),
