@@ -54,5 +54,9 @@ XCHECK = SIMULATOR="poppy sim --top xcheck_tb -nospecify --timescale 1ns/1ps --t
 FREEZE_EDGES = SIMULATOR="poppy sim --top freeze_edges_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
                tclsh scripts/freeze_edges.tcl
 
+# Usage: $(PAYLOAD_READS) RTL_FOLDER_OR_NETLIST BENCH FOLDER
+PAYLOAD_READS = SIMULATOR="poppy sim --top payload_reads_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
+                tclsh scripts/payload_reads.tcl
+
 # Commands that the build needs from the machine
 TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
