@@ -173,7 +173,8 @@ proc spare_points {} {
   }
 
   # The units that a change in the register logic touches most get clusters beside the centre of their
-  # registers until that many lie within the fine pitch of it.
+  # registers until that many points lie within half the fine pitch of it, so that a cluster's cells, which
+  # spread a few microns round their point, stay within the fine pitch that the check after placement reads.
   foreach unit $::spare(near_units) {
     set sum_x 0
     set sum_y 0
@@ -191,13 +192,13 @@ proc spare_points {} {
     }
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
-    set step [expr {$fine / 2}]
+    set step [expr {$fine / 4}]
     foreach offset [list {0 0} [list $step 0] [list -$step 0] [list 0 $step] [list 0 -$step]] {
       set near 0
       set taken 0
       foreach point $points {
         set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$distance <= $fine} {
+        if {$distance <= $fine / 2} {
           incr near
         }
         if {abs([lindex $point 0] - $x - [lindex $offset 0]) + abs([lindex $point 1] - $y - [lindex $offset 1]) < $step} {
