@@ -116,14 +116,16 @@ global_connect
 detailed_placement
 note "output drivers moved to their ports: $port_drivers, output ports given a buffer at the pin: $port_outputs"
 
-# Clock wires on upper layers
+# Clock wires on upper layers, estimated by the extraction rules that the routed layout is read with
 set_wire_rc -clock -layer $cts(wire_layer)
+set_extraction_rules_file $platform_dir/$route(extraction_rules)
 
 # Macro clock gates off the register tree
 # Each macro takes its clock from a clock gate of its own, whose output drives that macro alone. The gates'
 # clock pins leave the register tree and go onto the macro branch.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [block_instances] {
   set gated_net [[$inst findITerm $cts(macro_clock_pin)] getNet]
   set gate ""
@@ -144,8 +146,116 @@ foreach inst [block_instances] {
   }
   $iterm disconnect
   lappend macro_clock_pins $iterm
+  lappend macro_gates $gate [$inst findITerm $cts(macro_clock_pin)]
 }
 note "macro clock gates moved onto the macro branch: [llength $macro_clock_pins]"
+
+# Macro clock gates sized and put at their macros
+# A macro gate drives the macro's clock pin alone, 25 fF. The synthesized size took about 113 ps from CLK to
+# GCLK at SS for that load, and placement left some gates up to 43 um from the pin, by their enable logic.
+# Each gate takes the size for that load and stands at the pin, so that the macro branch is short and the
+# register tree need wait only for what is left of the gate's delay.
+set gate_master [[ord::get_db] findMaster $cts(macro_gate_cell)]
+if {$gate_master eq "NULL"} {
+  error "no master $cts(macro_gate_cell) for the macro clock gates"
+}
+set moved_gates {}
+foreach {gate pin} $macro_gates {
+  $gate swapMaster $gate_master
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "no shape of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  set x [expr {max([$core xMin], min([$core xMax] - [$gate_master getWidth], $pin_x - [$gate_master getWidth] / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$gate_master getHeight], $pin_y - [$gate_master getHeight] / 2))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend moved_gates $gate $pin
+}
+detailed_placement
+set gate_distances {}
+foreach {gate pin} $moved_gates {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$gate getLocation] x y
+  lappend gate_distances [to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  $gate setPlacementStatus FIRM
+}
+note [format "macro clock gates   %d of %s, %.1f to %.1f um from their macro's clock pin" [llength $gate_distances] \
+  $cts(macro_gate_cell) [tcl::mathfunc::min {*}$gate_distances] [tcl::mathfunc::max {*}$gate_distances]]
+
+# Register-tree clock gates split by location and put at their flops
+# A gate's subtree spreads as widely as its flops: a loader queue slot's 264 flops lie over up to 254 um,
+# a thread context's 117 over up to 181 um, and the skew inside such a subtree was up to 28 ps after routing,
+# while a window gate's nine flops within 10 um spread 0.2 ps. A gate whose flops span more than the
+# reach is copied, one copy for each part of its flops that lies within the reach, halved along the longer
+# side until it does. Every copy takes the gate's clock, enable and test enable, and stands at the centre
+# of its part, as does every gate whose flops lie within the reach already.
+proc gate_parts {iterms reach least} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $reach || [llength $iterms] < 2 * $least} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [gate_parts [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 1 }] $reach $least] \
+    [gate_parts [lmap item [lrange $sorted $half end] { lindex $item 1 }] $reach $least]
+}
+
+proc place_at_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+set reach [to_dbu $cts(gate_reach)]
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match $cts(macro_gate_pattern) [[$gate getMaster] getName]]} continue
+  set gclk [[$gate findITerm $cts(gate_output_pin)] getNet]
+  if {$gclk eq "NULL" || [$gate findITerm $cts(gate_clock_pin)] in $macro_clock_pins} continue
+  set sinks [lmap iterm [$gclk getITerms] { if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} { set iterm } else continue }]
+  if {![llength $sinks]} continue
+  set parts [expr {$reach > 0 ? [gate_parts $sinks $reach $cts(gate_part_least)] : [list $sinks]}]
+  place_at_centre $gate [lindex $parts 0]
+  if {[llength $parts] == 1} continue
+  incr split_gates
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part$index]
+    foreach pin [list $cts(gate_clock_pin) $cts(gate_enable_pin) $cts(gate_test_pin)] {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gclk getName]_part$index]
+    $net setSigType CLOCK
+    [$copy findITerm $cts(gate_output_pin)] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $copy $part
+    incr gate_copies
+  }
+}
+global_connect
+detailed_placement
+note "register-tree gates at the centre of their flops; $split_gates split into parts within $cts(gate_reach) um, $gate_copies copies added"
 
 # Register trees
 # The tree builder refuses dont_touch sinks, so the spare flops are free until the chains are stitched again.
@@ -155,25 +265,54 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
-  -max_sink_slew $cts(max_sink_slew) -apply_ndr none
+  -may_skew 0 -useful_skew 0 -max_sink_slew $cts(max_sink_slew) -apply_ndr none
 lap "register trees"
 
 # Macro branch from the clock port
-# A buffer at the port drives the macros' clock gates, and the tree builder buffers that net alone.
+# A buffer at the port drives one buffer for each pipe's macro gates, which stands at the centre of their
+# clock pins and drives them alone. The tree builder, given those ten pins, made five levels of buffers
+# for them, 202 ps at SS to the latest gate; two levels are all that ten pins in two groups need.
 set core_top [to_microns [[$block getCoreArea] yMax]]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(macro_root_buffer)] u_macro_clock_root]
 $branch_root setLocation [$port_box xMin] [to_dbu [expr {$core_top - 2.0}]]
 $branch_root setPlacementStatus PLACED
 set branch_net [odb::dbNet_create $block clk_macro]
+$branch_net setSigType CLOCK
 [$branch_root findITerm A] connect $clock_net
 [$branch_root findITerm Y] connect $branch_net
+set branch_groups {}
 foreach iterm $macro_clock_pins {
-  $iterm connect $branch_net
+  dict lappend branch_groups [lindex [split [plain_name [[$iterm getInst] getName]] .] 0] $iterm
 }
-clock_tree_synthesis -clk_nets [$branch_net getName] -root_buf $cts(macro_root_buffer) -buf_list $cts(macro_buffers) \
-  -max_sink_slew $cts(max_sink_slew) -apply_ndr none
+set branch_buffer_master [[ord::get_db] findMaster $cts(macro_group_buffer)]
+foreach group [lsort [dict keys $branch_groups]] {
+  set sum_x 0
+  set sum_y 0
+  set gate_pins [dict get $branch_groups $group]
+  foreach iterm $gate_pins {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $branch_buffer_master u_macro_clock_$group]
+  $buffer setLocation [expr {$sum_x / [llength $gate_pins]}] [expr {$sum_y / [llength $gate_pins]}]
+  $buffer setPlacementStatus PLACED
+  set group_net [odb::dbNet_create $block clk_macro_$group]
+  $group_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm Y] connect $group_net
+  foreach iterm $gate_pins {
+    $iterm connect $group_net
+  }
+}
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach inst [block_instances] {
+  set time [clock_pin_arrival [get_pins [$inst getName]/$cts(macro_clock_pin)] clk ss]
+  note [format "macro clock at SS   %-40s %.1f ps" [plain_name [$inst getName]] $time]
+}
 lap "macro branch"
 
 # Register tree held back behind buffers until the macros lead it by enough at the fast corner

@@ -175,22 +175,37 @@ set spare(revision_pattern) {u_reg_port.g_revision*.u_bit.u_*}
 set spare(revision_bits) 8
 
 # Clock tree
-# Clock wires are estimated on M5, and clock nets route on M5 to M7.
+# Clock wires are estimated on M5 with the extraction rules, and clock nets route on M5 to M7. The tree
+# builder spends no skew on timing, and its limit is below the skew that routing adds to its own.
 set cts(wire_layer) M5
 set cts(trunk_layers) M5-M7
 set cts(root_buffer) BUFx24_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts(max_skew) 25
+set cts(max_skew) 6
 set cts(max_sink_slew) 50
 set cts(port_buffer) BUFx4_ASAP7_75t_L
 set cts(port_driver_reach) 10.0
 set cts(macro_clock_pin) clk
 set cts(macro_gate_pattern) ICG*
 set cts(gate_clock_pin) CLK
+set cts(gate_enable_pin) ENA
+set cts(gate_test_pin) SE
+set cts(gate_output_pin) GCLK
+# A register-tree gate's flops may be split into parts whose bounding box has a half-perimeter of at most this
+# many um, each behind a copy of the gate, no part with fewer flops than the least; 0 splits none. Splitting at
+# 40 um took the routed skew from 24.3 to 21.0 ps at SS, but each copy moves the buffers that spread its part
+# from below the gate to above it, where they switch in every cycle: 1.4 mW more clock power at 60 um, over the
+# power goal outside the macros (runs/clock-tree.rst).
+set cts(gate_reach) 0
+set cts(gate_part_least) 8
 # The macros take their clock from a branch of their own at the clock port, and the register tree waits
 # behind a few buffers, so that the macros lead the registers and their 50 ps input hold needs no buffers.
 set cts(macro_root_buffer) BUFx24_ASAP7_75t_L
-set cts(macro_buffers) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# A macro's clock gate drives the macro's 25 fF clock pin: ICGx8DC takes about a third of the synthesized
+# ICGx2's delay at that load. The branch is built for speed: a buffer at the port and one for each pipe's
+# five gates, which stand within about 120 um of each other.
+set cts(macro_gate_cell) ICGx8DC_ASAP7_75t_L
+set cts(macro_group_buffer) BUFx24_ASAP7_75t_L
 set cts(register_delay_buffer) BUFx12_ASAP7_75t_L
 set cts(register_delay_stages_max) 8
 # The macros need a lead of 75 ps at the fast corner. The tree aims higher, for what routing changes: up to
