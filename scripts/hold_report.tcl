@@ -373,6 +373,15 @@ dict for {name inst} $hold_cells {
 
 set total [dict size $hold_cells]
 note "Hold cells: $total in [dict size $trees] repair trees."
+set hold_cells_over 0
+if {[env_or HOLD_CELLS_MAX ""] ne ""} {
+  if {$total > $::env(HOLD_CELLS_MAX)} {
+    note "FAIL: $total hold cells, over the bound of $::env(HOLD_CELLS_MAX)"
+    set hold_cells_over 1
+  } else {
+    note "PASS: $total hold cells, within the bound of $::env(HOLD_CELLS_MAX)"
+  }
+}
 if {[llength $stage_labels]} {
   note ""
   note "By the stage that added them (a cell counts at the first stage whose DEF names it):"
@@ -482,3 +491,4 @@ dict for {class examples} $class_examples {
 }
 close $csv
 close_report
+exit $hold_cells_over
