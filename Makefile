@@ -1,5 +1,5 @@
 # rxe build, from the platform copy to the hand-off set, and its checks
-# rtl/, tb/ and the flow build release 3.0 through every stage. Release 2.2 (release 2.1's layout with the
+# rtl/, tb/ and the flow build release 3.1 through every stage. Release 2.2 (release 2.1's layout with the
 # counter freeze made in metal only) builds from its own commit, which holds that change (README, Releases).
 
 BUILD := build/rxe
@@ -15,7 +15,8 @@ SIGNOFF_CONFIG := signoff/rxe.toml
 # The metal-only ECO stage's scripts and the spare check do not feed the base layout, so a change to them
 # rebuilds nothing there.
 METAL_ECO_SCRIPTS := flow/metal_eco.tcl scripts/revision_changes.tcl
-CHECK_SCRIPTS := scripts/spare_check.tcl scripts/spare_use.tcl scripts/freeze_edges.tcl
+CHECK_SCRIPTS := scripts/spare_check.tcl scripts/spare_use.tcl scripts/freeze_edges.tcl scripts/payload_reads.tcl \
+                 scripts/clock_groups.tcl
 FLOW_SCRIPTS := $(sort $(filter-out $(METAL_ECO_SCRIPTS) $(CHECK_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl)))
 # Layout, views, RTL and output folder that the own checks and the hand-off take; a later metal-only change
 # gives them its own.
@@ -288,8 +289,57 @@ scan-enable-final: $(FINAL)/rxe.odb
 # Hold repair by stage and class, and the terms of hold at every scan input, on the final parasitics
 .PHONY: hold-report-final
 hold-report-final: $(FINAL)/rxe.odb
-	$(call logged,IN_DB=$(FINAL)/rxe.odb SDC=$(SDC_FLOW) SPEF_SS=$(FINAL)/rxe_ss.spef SPEF_FF=$(FINAL)/rxe_ff.spef STAGES="cts=$(BUILD)/cts/rxe.def route=$(BUILD)/route/rxe.def eco=$(BUILD)/eco/rxe.def leakage=$(BUILD)/leakage/rxe.def" REPORT=$(FINAL)/hold.rpt CSV=$(FINAL)/hold.csv $(ROUTER) scripts/hold_report.tcl,$(FINAL)/hold_report.log)
+	$(call logged,IN_DB=$(FINAL)/rxe.odb SDC=$(SDC_FLOW) SPEF_SS=$(FINAL)/rxe_ss.spef SPEF_FF=$(FINAL)/rxe_ff.spef STAGES="cts=$(BUILD)/cts/rxe.def route=$(BUILD)/route/rxe.def eco=$(BUILD)/eco/rxe.def leakage=$(BUILD)/leakage/rxe.def" HOLD_CELLS_MAX=$(HOLD_CELLS_MAX) REPORT=$(FINAL)/hold.rpt CSV=$(FINAL)/hold.csv $(ROUTER) scripts/hold_report.tcl,$(FINAL)/hold_report.log)
 	sed -n '1,/^Register data/p' $(FINAL)/hold.rpt
+
+# Bounds on the core clock of the routed layout in the functional mode (the plan's targets of release 3.1):
+# skew at the registers at SS and at FF, mean insertion at SS less the macro gates' own delay, and port skew.
+# A bound that the layout misses after the attempts of the clock tree record stands in CLOCK_MISSES, and the
+# check then passes only while exactly those bounds fail.
+HOLD_CELLS_MAX := 3276
+CLOCK_BOUNDS := skew=20.2 insertion=347.3 port_skew=10.7
+CLOCK_MISSES := skew_ss skew_ff
+.PHONY: clock-bounds-final
+clock-bounds-final: $(FINAL)/rxe.odb
+	mkdir -p $(OWN)/clock-bounds
+	IN_DB=$(FINAL)/rxe.odb SDC=$(SDC_FUNC) SPEF_SS=$(FINAL)/rxe_ss.spef SPEF_FF=$(FINAL)/rxe_ff.spef BOUNDS="$(CLOCK_BOUNDS)" \
+	    REPORT=$(OWN)/clock-bounds/clocks.rpt $(ROUTER) scripts/clock_report.tcl > $(OWN)/clock-bounds/clocks.log 2>&1; \
+	    status=$$?; sed -n '/^clk against its bounds/,$$p' $(OWN)/clock-bounds/clocks.rpt; \
+	    grep -q "^PASS: every macro leads" $(OWN)/clock-bounds/clocks.rpt || { echo "clock report gave no verdict" >&2; exit 1; }; \
+	    failed=$$(sed -n 's/^FAIL: \([a-z_]*\) is .*/\1/p' $(OWN)/clock-bounds/clocks.rpt | sort | tr '\n' ' '); \
+	    listed=$$(echo $(CLOCK_MISSES) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	    if [ "$$failed" != "$$listed" ]; then echo "clock bounds failing: $$failed; listed misses: $$listed" >&2; exit 1; fi; \
+	    if [ -n "$$failed" ] && [ $$status -ne 1 ]; then echo "clock report ended with $$status" >&2; exit 1; fi; \
+	    if [ -z "$$failed" ] && [ $$status -ne 0 ]; then echo "clock report ended with $$status" >&2; exit 1; fi; \
+	    echo "clock bounds: listed misses $${listed:-none}"
+
+# The core clock by register group and clock gate, at the tree stage and routed (runs/clock-tree.rst)
+.PHONY: clock-groups-final
+clock-groups-final: $(FINAL)/rxe.odb
+	mkdir -p $(OWN)/clock-groups
+	$(call logged,IN_DB=$(BUILD)/cts/rxe.odb SDC=$(SDC_FLOW) REPORT=$(OWN)/clock-groups/cts.rpt CSV=$(OWN)/clock-groups/cts.csv $(ROUTER) scripts/clock_groups.tcl,$(OWN)/clock-groups/cts.log)
+	$(call logged,IN_DB=$(FINAL)/rxe.odb SDC=$(SDC_FLOW) SPEF_SS=$(FINAL)/rxe_ss.spef SPEF_FF=$(FINAL)/rxe_ff.spef REPORT=$(OWN)/clock-groups/final.rpt CSV=$(OWN)/clock-groups/final.csv $(ROUTER) scripts/clock_groups.tcl,$(OWN)/clock-groups/final.log)
+	sed -n '/^group  *registers/,/^skew at ff/p' $(OWN)/clock-groups/final.rpt
+
+# Directed run of compare reads at every offset of a row on both pipes, beside row writes of the same pipe,
+# on the RTL, the synthesized netlist and the final netlist (tests/payload)
+.PHONY: payload-reads-final
+payload-reads-final: $(FINAL)/rxe.odb
+	$(PAYLOAD_READS) $(OWN_RTL) tests/payload/payload_reads_tb.sv $(OWN)/payload-reads-rtl
+	$(PAYLOAD_READS) $(BUILD)/synth/rxe.v tests/payload/payload_reads_tb.sv $(OWN)/payload-reads-synth
+	$(PAYLOAD_READS) $(FINAL)/rxe.v tests/payload/payload_reads_tb.sv $(OWN)/payload-reads-final
+
+# The directed run must fail on the planted wrong bank select, with its own FAIL line
+.PHONY: payload-reads-fault
+payload-reads-fault:
+	rm -rf $(OWN)/payload-fault && mkdir -p $(OWN)/payload-fault && cp -r $(OWN_RTL) $(OWN)/payload-fault/rtl
+	cd $(OWN)/payload-fault && patch -p1 -s < $(CURDIR)/tests/payload/wrong_bank.patch
+	if $(PAYLOAD_READS) $(OWN)/payload-fault/rtl tests/payload/payload_reads_tb.sv $(OWN)/payload-fault/run \
+	    > $(OWN)/payload-fault/run.log 2>&1; then \
+	    echo "directed payload read run passed on tests/payload/wrong_bank.patch" >&2; exit 1; fi
+	grep -q "^PAYLOAD READS FAIL, [0-9]* failures" $(OWN)/payload-fault/run/payload_reads.log || \
+	    { echo "directed payload read run did not reach a verdict on tests/payload/wrong_bank.patch" >&2; exit 1; }
+	echo "directed payload read run caught tests/payload/wrong_bank.patch: $$(grep '^PAYLOAD READS FAIL' $(OWN)/payload-fault/run/payload_reads.log)"
 
 # Worst slack through each interface's ports in the functional mode, setup at SS and hold at FF, a corner a session
 .PHONY: port-margins-final
@@ -343,7 +393,8 @@ spare-check-final: $(FINAL)/rxe.odb
 	tail -n 1 $(FINAL)/spare_check.log
 
 own-final: spare-check-final scan-final xcheck-rtl xcheck-final floorplan-final scan-enable-final boundary-final \
-           hold-report-final port-margins-final equiv-revision freeze-edges-final freeze-edges-faults
+           hold-report-final port-margins-final equiv-revision freeze-edges-final freeze-edges-faults \
+           clock-bounds-final clock-groups-final payload-reads-final payload-reads-fault
 
 # Equivalence of the routed netlist
 equiv-final: $(BUILD)/equiv-final/passed
@@ -516,9 +567,12 @@ freeze-edges-faults:
 # Power by unit and part, and each clock gate's enable duty, from the sign-off power check's instance report
 # and activity; the macros' stated powers are the specification's, read from the locked limits.
 POWER_RUN := build/signoff
-# Bounds on the clock gates' enable duty in the locked workload: bytecode bank 1 is never read, the stacks and
-# the storage gates are open in a small share of cycles, and no gate may be open all the time.
+# Bounds on the clock gates' enable duty in the locked workload: bytecode bank 1 is never read, a payload bank is
+# read only by the compares whose bytes it holds (release 3.0's banks, read by every compare, were open 97% of
+# cycles), the stacks and the storage gates are open in a small share of cycles, and no gate may be open all the
+# time.
 GATE_DUTY_BOUNDS := --max-duty 'u_pipe*.u_bytecode.u_bank1.u_gate.u_icg=0.05' \
+                    --max-duty 'u_pipe*.u_payload.u_bank_*.u_gate.u_icg=0.85' \
                     --max-duty 'u_pipe*.u_stack.u_bank.u_gate.u_icg=0.5' \
                     --max-duty 'u_loader.*=0.5' --max-duty 'u_dispatch.*=0.5' --max-duty 'u_reports.*=0.5' \
                     --max-duty 'u_pipe*.g_context*=0.5' --max-duty 'u_pipe*.u_report_gate.u_icg=0.5' \

@@ -1,4 +1,5 @@
-# rxe: sign-off configuration of the flat block, release 3.0 (the 900 MHz grade, power recovered)
+# rxe: sign-off configuration of the flat block, release 3.1 (the 900 MHz grade, clock tree rebalanced, payload
+# reads by bank)
 include = "signoff/rxe.limits.toml"
 design = "design.json"
 
@@ -75,16 +76,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
-# Power goals of release 3.0 on the sustained workload (the plan's power recovery): 15% below release 2.2's
-# 61.07 mW in all, and 25% below its 13.86 mW outside the macros. The macros' stated power stays in both.
+# Goals of release 3.1 (the plan's section on the clock tree of the gated design and payload reads by bank):
+# power on the sustained workload at most 45.0 mW in all and 9.4 mW outside the macros, the macros' stated power
+# staying in both, and the clock skew at the registers no wider than release 2.2's 20.2 ps.
 [[goal]]
 figure = "power_mw"
-max = 52.0
+max = 45.0
 
 [[goal]]
 figure = "power_outside_macros_mw"
 value = "power_mw - macro_power_mw"
-max = 10.4
+max = 9.4
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0202
 
 # Faults of this project
 [[fault]]
@@ -97,4 +103,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/gate_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/payload_bank_enable.patch"
 fails = "bench"
