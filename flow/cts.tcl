@@ -231,7 +231,13 @@ foreach gate [$block getInsts] {
   if {$gclk eq "NULL" || [$gate findITerm $cts(gate_clock_pin)] in $macro_clock_pins} continue
   set sinks [lmap iterm [$gclk getITerms] { if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} { set iterm } else continue }]
   if {![llength $sinks]} continue
-  set parts [expr {$reach > 0 ? [gate_parts $sinks $reach $cts(gate_part_least)] : [list $sinks]}]
+  set split 0
+  foreach pattern $cts(gate_split) {
+    if {[string match $pattern [plain_name [$gate getName]]]} {
+      set split 1
+    }
+  }
+  set parts [expr {$split && $reach > 0 ? [gate_parts $sinks $reach $cts(gate_part_least)] : [list $sinks]}]
   place_at_centre $gate [lindex $parts 0]
   if {[llength $parts] == 1} continue
   incr split_gates

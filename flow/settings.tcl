@@ -197,6 +197,7 @@ set cts(gate_output_pin) GCLK
 # from below the gate to above it, where they switch in every cycle: 1.4 mW more clock power at 60 um, over the
 # power goal outside the macros (runs/clock-tree.rst).
 set cts(gate_reach) 0
+set cts(gate_split) {*}
 set cts(gate_part_least) 8
 # The macros take their clock from a branch of their own at the clock port, and the register tree waits
 # behind a few buffers, so that the macros lead the registers and their 50 ps input hold needs no buffers.
