@@ -45,7 +45,9 @@ if {[env_or SPEF_SS ""] ne ""} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/$route(extraction_rules)
   set source "extracted wires"
 } else {
+  # as the clock tree stage estimates them
   set_wire_rc -clock -layer $cts(wire_layer)
+  set_extraction_rules_file $platform_dir/$route(extraction_rules)
   estimate_parasitics -placement
   set source "placement estimates"
 }
