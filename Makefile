@@ -572,7 +572,7 @@ POWER_RUN := build/signoff
 # cycles), the stacks and the storage gates are open in a small share of cycles, and no gate may be open all the
 # time.
 GATE_DUTY_BOUNDS := --max-duty 'u_pipe*.u_bytecode.u_bank1.u_gate.u_icg=0.05' \
-                    --max-duty 'u_pipe*.u_payload.u_bank_*.u_gate.u_icg=0.85' \
+                    --max-duty 'u_pipe*.u_payload.u_bank_*.u_gate.u_icg=0.75' \
                     --max-duty 'u_pipe*.u_stack.u_bank.u_gate.u_icg=0.5' \
                     --max-duty 'u_loader.*=0.5' --max-duty 'u_dispatch.*=0.5' --max-duty 'u_reports.*=0.5' \
                     --max-duty 'u_pipe*.g_context*=0.5' --max-duty 'u_pipe*.u_report_gate.u_icg=0.5' \
