@@ -68,7 +68,137 @@ proc cell_area {} {
 # Setup goes first, so that hold buffers do not land on paths that resizing still shortens. Hold is mended
 # at both corners, with delay cells allowed. Cells that the repair left alone are locked through
 # legalization, so that their wires stay valid.
-proc eco_round {round} {
+# Clock balance on the extracted wires
+# Routing moves the registers' clock arrival unevenly from leaf to leaf, and a few subtrees set the routed
+# skew: on run A of the clock tree record the loader's first queue slot arrived 21 ps after the mean at SS.
+# One move at a time, a clock cell on the path to the latest register of either corner takes the next larger
+# size of its kind, or one on the path to the earliest the next smaller, from the leaf driver up to the
+# tree's root buffer. A move stays if it lowers the larger of the two corners' skews plus half the smaller
+# without raising the larger, and the balance ends when no such move is left. It resizes only, so the
+# clock power stays about as it was. The first eco(clock_rounds) rounds balance, each on the wires as the
+# round before routed them.
+proc clock_path_cells {inst} {
+  set found {}
+  while {$inst ne ""} {
+    set name [$inst getName]
+    if {[string match $::eco(clock_stop) $name] || $name in $::eco(clock_stop_cells)} break
+    lappend found $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm $::cts(gate_clock_pin)]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set up ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set up [$iterm getInst]
+      }
+    }
+    set inst $up
+  }
+  return $found
+}
+
+proc clock_leaf_driver {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver of the clock pin [get_full_name $pin]"
+}
+
+# Least and latest arrival at the registers, with their pins, by corner
+proc clock_extremes {pins clock} {
+  set result {}
+  foreach scene {ss ff} {
+    set least 1e9
+    set latest -1e9
+    foreach pin $pins {
+      set time [clock_pin_arrival $pin $clock $scene]
+      if {$time eq ""} {
+        error "no arrival of $clock at [get_full_name $pin]"
+      }
+      if {$time < $least} {
+        set least $time
+        set least_pin $pin
+      }
+      if {$time > $latest} {
+        set latest $time
+        set latest_pin $pin
+      }
+    }
+    dict set result $scene [list [expr {$latest - $least}] $least_pin $latest_pin]
+  }
+  return $result
+}
+
+proc clock_score {extremes} {
+  set ss [lindex [dict get $extremes ss] 0]
+  set ff [lindex [dict get $extremes ff] 0]
+  list [expr {max($ss, $ff) + 0.5 * min($ss, $ff)}] [expr {max($ss, $ff)}]
+}
+
+proc next_clock_size {master step} {
+  foreach family $::eco(clock_sizes) {
+    set index [lsearch -exact $family $master]
+    if {$index < 0} continue
+    return [lindex $family [expr {$index + $step}]]
+  }
+  return ""
+}
+
+proc clock_balance {clock} {
+  set db [ord::get_db]
+  set pins [register_clock_pins $clock]
+  set extremes [clock_extremes $pins $clock]
+  lassign [clock_score $extremes] score worst
+  note [format "clock balance       skew of %s before: %.1f ps at SS, %.1f ps at FF" $clock \
+    [lindex [dict get $extremes ss] 0] [lindex [dict get $extremes ff] 0]]
+  set tried {}
+  set moves 0
+  while {$moves < $::eco(clock_moves)} {
+    set candidates {}
+    foreach scene {ss ff} {
+      lassign [dict get $extremes $scene] skew least_pin latest_pin
+      foreach inst [clock_path_cells [clock_leaf_driver $latest_pin]] {
+        lappend candidates $inst 1
+      }
+      foreach inst [clock_path_cells [clock_leaf_driver $least_pin]] {
+        lappend candidates $inst -1
+      }
+    }
+    set moved 0
+    foreach {inst step} $candidates {
+      set key [list [$inst getName] [[$inst getMaster] getName] $step]
+      if {$key in $tried} continue
+      lappend tried $key
+      set master [[$inst getMaster] getName]
+      set next [next_clock_size $master $step]
+      if {$next eq ""} continue
+      $inst swapMaster [$db findMaster $next]
+      set new_extremes [clock_extremes $pins $clock]
+      lassign [clock_score $new_extremes] new_score new_worst
+      if {$new_score < $score - 0.05 && $new_worst <= $worst + 0.01} {
+        set extremes $new_extremes
+        set score $new_score
+        set worst $new_worst
+        incr moves
+        set moved 1
+        note [format "  move %-3d          %s %s to %s: %.1f ps at SS, %.1f ps at FF" $moves [plain_name [$inst getName]] \
+          $master $next [lindex [dict get $extremes ss] 0] [lindex [dict get $extremes ff] 0]]
+        break
+      }
+      $inst swapMaster [$db findMaster $master]
+    }
+    if {!$moved} break
+  }
+  note [format "clock balance       %d clock cells resized; skew %.1f ps at SS, %.1f ps at FF on the wires as routed" \
+    $moves [lindex [dict get $extremes ss] 0] [lindex [dict get $extremes ff] 0]]
+  return $moves
+}
+
+proc eco_round {round {balance 0}} {
   set block [ord::get_db_block]
   set placed {}
   foreach inst [$block getInsts] {
@@ -76,6 +206,9 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
+  if {$balance} {
+    clock_balance clk
+  }
   repair_design -max_utilization $::post_cts(max_utilization)
   repair_timing -setup -setup_margin $::eco(setup_margin) -max_utilization $::post_cts(max_utilization)
   set guarded [guard_port_buffers $::post_cts(port_setup_reserve)]
@@ -163,9 +296,9 @@ while {$rounds < $eco(rounds)} {
   set hold [worst_slack min]
   set setup [worst_slack max]
   note [format "before round %d       hold %.1f ps, setup %.1f ps" [expr {$rounds + 1}] $hold $setup]
-  if {$hold >= $eco(hold_target) && $setup >= 0} break
+  if {$rounds >= $eco(clock_rounds) && $hold >= $eco(hold_target) && $setup >= 0} break
   incr rounds
-  eco_round $rounds
+  eco_round $rounds [expr {$rounds <= $eco(clock_rounds)}]
   read_extracted $out_dir/eco_$rounds.spef
   lap "round $rounds"
 }

@@ -250,6 +250,19 @@ set eco(setup_margin) 5
 set eco(hold_margin) 20
 set eco(hold_allowance) 4
 set eco(rounds) 3
+# Clock balance in the first rounds of the ECO (runs/clock-tree.rst): the sizes that a clock cell may take,
+# smallest first, the cells where a path's walk up the tree stops (the delay stages, the register tree's root
+# and the macro branch), the most moves in a round, and the rounds that balance; each such round routes its
+# moves again, and the next reads the wires as routed, since routing the first round's moves put one leaf
+# 14 ps later than the balance had it.
+set eco(clock_sizes) {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+set eco(clock_stop) clock_delay_*
+set eco(clock_stop_cells) {clkbuf_0_clk u_macro_clock_root}
+set eco(clock_moves) 80
+set eco(clock_rounds) 2
 
 # Final stage
 # Each flavour needs fill of its own implant beside its cells.
