@@ -773,3 +773,130 @@ The accept gates that open on valid alone change no value that is used, since an
 accept register is read only in the cycle after its transfer. The gates held open
 change power alone (finding P2). The macro gates' test enable matters only in shift,
 which the bench does not run (finding P5).
+
+Release 3.1: payload reads by bank and the clock tree
+-----------------------------------------------------
+
+Release 3.1 reads only the payload bank or banks that hold the bytes of a compare
+(a compare at offset ``o`` reads the bank of the half that holds ``o``, and the
+other bank too when ``o[3:0]`` is 10 or more; a row write opens both; revision
+0x04), and rebuilds the core clock tree (the macros' gates ICGx8DC at their pins, a
+hand-built macro branch, the register-tree gates at the centre of their flops; see
+the section Clock tree of the gated design of the specification).
+
+The change was reviewed by a reviewer with no part in it, on the RTL of a8e1785 and
+on a final layout of the run that split the wide gated subtrees at 60 um (run a8 of
+the clock tree record); the release builds with no split, and the findings below
+give the released layout's figures where they differ. A unit run drove one payload
+buffer through every offset of every window, after a read of another window that
+loads both banks, and checked the enables, both addresses and every byte that a
+compare takes (8,192 reads); it failed on both planted faults of the release. The
+directed payload run passed on the RTL, the synthesized netlist and the final
+netlist. A gate-level run shifted 2,000 edges through the final netlist with a row
+offered and counted the payload macros' clock edges and chip enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G1
+     - With the wide gated subtrees split, the final netlist could not be proved
+       equal to the RTL: the equivalence check found no partner for the 325 gate
+       copies and ended inconclusive (462 registers unpaired). With every copy
+       removed and its output tied to its original's it proved equivalent, and
+       every copy's clock, enable and test enable traced to its original's drivers.
+     - high
+     - Fixed for the release by building with no split (which the clock power asks
+       too). The split stays off until the proof pairs copies with their gate.
+     - ``make equiv-final`` on the released layout: equivalent.
+   * - G2
+     - Payload gate enables under 100 ps at SS: 91.5 and 98.4 ps on the reviewed
+       layout, 88.6 ps (pipe 0, high bank) and 100.4 to 107.3 ps on the released
+       one, against 128.8 ps in release 3.0. The worst path is the row write term
+       of the chip enable (the loader's queue head through ``wr_valid``); the read
+       term, formed from ``ad_offset`` and ``ad_valid``, keeps 213.9 to 258.1 ps
+       on the released layout. The macros' gates take their clock early on the
+       fast branch, and ICGx8DC asks 85 to 96 ps of setup where ICGx2 and ICGx5
+       ask about 48.
+     - medium
+     - Open for the write term. A build with ICGx5 at the macros (run e7 of the
+       clock tree record) kept 103.0 to 165.3 ps on the payload gates but read
+       9.44 mW outside the macros, over that goal; not released.
+     - Review timing run; none in the project's checks yet.
+   * - G3
+     - Routed skew at the registers over the 20.2 ps goal: 24.3 / 22.7 ps (SS /
+       FF) on the reviewed layout, 24.0 / 28.0 ps on the released one (29.7 ps by
+       the sign-off command), after the ECO stage's clock balance. Routing
+       moved the gates' clock arrivals by -5.5 to +12.5 ps against the tree stage.
+     - medium
+     - Open, with its attempts (run record of the clock tree). The own bound lists
+       both corners as misses and the sign-off goal ``clock_skew_ns`` stands in
+       signoff/pending, so both say the same.
+     - ``make clock-bounds-final``, ``make clock-groups-final``, the sign-off goal.
+   * - G4
+     - 3,333 hold cells on the reviewed layout, over the bound of 3,276.
+     - medium
+     - Fixed in the released layout: 3,246 hold cells.
+     - ``make hold-report-final``.
+   * - G5
+     - The clock report of the tree stage reads placement estimates without the
+       extraction rules that the stage now uses: 32.0 / 25.0 ps of skew on the
+       stage's database where the stage gives 14.6 / 15.6 ps (14.3 / 15.5 with the
+       rules read).
+     - low
+     - Fixed: both reports read the rules for a database without wires (18.4 /
+       19.5 ps on the released tree stage, which noted 17.8 / 19.3).
+     - ``make clock-groups-final`` on the tree stage.
+   * - G6
+     - The bounds of the new checks (skew 20.2 ps, insertion 347.3 ps, port skew
+       10.7 ps, 3,276 hold cells, payload gate duty) were not given in the
+       specification.
+     - low
+     - Fixed: the section Clock tree of the gated design gives the targets and where
+       each comes from.
+     - None (document).
+   * - G7
+     - The specification named only ``ad_offset`` and ``ad_valid`` for the payload
+       enables, left out the row write term, and did not say what a closed bank
+       holds after a row write, or which row a compare near the window's end reads.
+     - low
+     - Fixed in the specification's paragraph on payload reads.
+     - Unit run, directed payload run.
+   * - G8
+     - With the split, 87 of 432 register-tree gates still drove flops over more
+       than 60 um (a part under 16 flops is not halved), and 123 copies stood more
+       than 50 um from their enable's driver (enable setup kept 104.4 ps or more).
+     - low
+     - No split in the release; the reach rule is recorded for a later split.
+     - Review netlist trace of every copy.
+   * - G9
+     - The payload banks' duty bound of 0.85 admits a bank open far more often than
+       the change intends (about 0.67 expected).
+     - low
+     - Bound set from the release's measured duties (``GATE_DUTY_BOUNDS``).
+     - ``make power-report``.
+
+The other cases held. A compare at ``o[3:0]`` of 9 reads one bank, and one at 10
+reads both. In the low half of row ``r`` both banks address row ``r``; in the high
+half the high bank reads row ``r`` and the low bank row ``r+1``, which wraps to row
+0 of the same window in row 15. The unit run found no wrong enable, address or byte
+at any of the 512 offsets of the 16 windows (5,120 reads of one bank and 3,072 of
+both). The held bench fails on the sign-off fault but passes ``test=workload`` and
+``test=smoke`` with a spill that starts at 11, so the directed payload run is the
+test of that boundary. A row write and a compare read cannot meet in one cycle (the
+write takes the AD slot after a skipped issue, so ``ad_valid`` is 0), nor on one
+window in consecutive cycles (a row waits for the jobs accepted before it and a job
+for its rows); in the directed run a compare followed a row write of another window
+on the next edge 158 times, 99 of them with one bank, and every byte matched. A bank
+left closed for 5,000 cycles kept its output and took no clock edge, and the read
+after it was correct. In shift every payload macro took all 2,000 edges with its chip
+enable at 0 (the run fails with one chip enable forced to 1), and the scan shift run
+passes on all eight chains. The macros lead the registers by at least 90.5 ps at FF
+on the released layout, and hold into a macro pin at FF is 81.8 ps or more on the
+reviewed one, none of the 996 pins under 20 ps.
+

@@ -60,11 +60,12 @@ Power
 -----
 
 VDD and VSS enter on M9 straps across the whole block, 17 pin shapes each. The
-static drop of the sustained workload is 0.64% at TT with
+static drop of the sustained workload is 0.56% at TT (release 3.1; 0.64% in 3.0) with
 ideal supplies on those pins, against a limit of 3% per rail. The limit covers the
 block alone: a level above that adds its own drop must share the 3% out between
 the levels, since the drops add. The workload draws 47.15 mW at TT with ``clk`` at
-900 MHz in release 3.0 (61.07 mW in release 2.2). The SRAMs take 37.85 mW of it in
+900 MHz in release 3.0 (61.07 mW in release 2.2), and 44.41 mW in release 3.1,
+whose payload reads by bank take 2.81 mW off the macros' model (13.62 mW). The SRAMs take 37.85 mW of it in
 two parts: 21.42 mW of stated power, the specification's 1.69 mW for each 256x64
 and 2.82 mW for each 256x128 (1.5 and 2.5 mW at 800 MHz, scaled with the clock),
 added to every macro whatever its activity, and 16.43 mW from the macros' own
@@ -91,22 +92,26 @@ port's own wire; the views hold that wire, about 3.3 ps more on ``clk``.
 ==================================== ========= ========= =========
 figure                               SS        TT        FF
 ==================================== ========= ========= =========
-``clk`` mean arrival, port driven    406.3 ps  301.7 ps  243.7 ps
+``clk`` mean arrival, port driven    355.7 ps  265.3 ps  215.3 ps
 by BUFx4_ASAP7_75t_R
-``clk`` mean arrival, no driver      374.2 ps  --        227.8 ps
-``reg_clk`` mean arrival, port       74.5 ps   55.2 ps   44.4 ps
+``clk`` mean arrival, no driver      330.4 ps  --        202.9 ps
+``reg_clk`` mean arrival, port       67.3 ps   49.6 ps   39.9 ps
 driven by BUFx4_ASAP7_75t_R
-``reg_clk`` mean arrival, no driver  58.7 ps   --        36.9 ps
-``clk`` port registers, widest       16.6 ps   13.5 ps   13.5 ps
+``reg_clk`` mean arrival, no driver  55.1 ps   --        34.0 ps
+``clk`` port registers, widest       7.6 ps    10.0 ps   10.8 ps
 spread from that mean
-``reg_clk`` port registers, widest   1.7 ps    1.1 ps    0.8 ps
+``reg_clk`` port registers, widest   0.8 ps    0.6 ps    0.6 ps
 spread from that mean
 ==================================== ========= ========= =========
 
-The SRAM clock pins lead the register tree inside the block, by at least 83.5 ps at
-FF (133.6 ps at SS), for the macros' input hold; from release 3.0 each passes its own
+The SRAM clock pins lead the register tree inside the block, by at least 90.5 ps at
+FF (167.2 ps at SS), for the macros' input hold; from release 3.0 each passes its own
 clock gate. The core clock's insertion grew by about 60 ps in release 3.0, since
-the register tree waits behind seven delay buffers for that lead. The level above sees only the block's clock ports.
+the register tree waited behind seven delay buffers for that lead; release 3.1
+builds the macros' branch for speed and takes about 52 ps of it back at SS (five
+delay buffers), so the level above balances its clock to a mean arrival of 355.7
+ps at SS, 265.3 ps at TT and 215.3 ps at FF with the budgets' driver (release 3.0:
+406.3, 301.7 and 243.7 ps). The level above sees only the block's clock ports.
 
 Port margins
 ------------
@@ -120,11 +125,17 @@ left out.
 =============== ============== ============== =============== ===============
 interface       input setup    input hold     output setup    output hold
 =============== ============== ============== =============== ===============
-``pl_``         +150.2 ps      +32.6 ps       +328.7 ps       +59.1 ps
-``jd_``         +123.8 ps      +28.0 ps       +266.2 ps       +64.9 ps
-``mr_``         +77.9 ps       +36.6 ps       +127.5 ps       +39.2 ps
-``reg_``        +2,968.6 ps    +33.0 ps       +3,973.0 ps     +61.1 ps
+``pl_``         +128.4 ps      +28.7 ps       +163.3 ps       +127.3 ps
+``jd_``         +143.7 ps      +31.1 ps       +154.3 ps       +119.5 ps
+``mr_``         +36.5 ps       +30.7 ps       +170.8 ps       +50.2 ps
+``reg_``        +1,769.3 ps    +31.4 ps       +3,893.6 ps     +47.9 ps
 =============== ============== ============== =============== ===============
+
+In release 3.1 the ``mr_`` input keeps +36.5 ps (release 3.0: +77.9): the budgets
+count from the register that the constraints take at the mean arrival, which run A
+of the clock tree record put 30.6 ps after the routed mean, while the worst path's
+capture register (``u_reports.count``) arrived 20.7 ps before it; the skew of the
+core clock costs the inputs that much.
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
 the few picoseconds that flat timing at the level above reads worse than the block

@@ -281,9 +281,14 @@ bank is read; the other bank is read too when ``o[3:0]`` is 10 or more, since th
 six bytes beyond then cross the 16-byte boundary (into the high half of the same
 row, or from the high half into the next row's low half). So a compare at
 ``o[3:0]`` of 0 to 9 reads one bank and one at 10 to 15 reads both. A row write
-enables both banks. The enables come from ``ad_offset`` and ``ad_valid``, the
-registers that form the read address, through three gates. A bank that is not read
-keeps its last output, and no byte of the compare is taken from it.
+enables both banks. The read term of a bank's enable comes from ``ad_offset`` and
+``ad_valid``, the registers that form the read address, through three gates; the
+write term is the row write of that cycle (``bubble_q`` and the loader's row
+valid), which is the later of the two. A bank that is not read keeps its last
+output, and no byte of the compare is taken from it; after a row write both banks
+hold the content of the written address from before the write. A compare near the
+end of a window (``o`` of 506 or more) reads row 0 of the same window for the bytes
+past the window, which the length check keeps out of any match.
 
 Writes. A payload row or a bytecode word is written in the AD cycle that follows an
 IS cycle in which the pipe issued nothing. A pending write makes the scheduler skip
@@ -602,6 +607,62 @@ gating the macros' clocks is therefore the model's figure and is stated apart fr
 the logic's (the run record of the power recovery). The stated SRAM power stays in
 every figure, and the supply drop is judged at that power.
 
+Clock tree of the gated design
+------------------------------
+
+Release 3.1 rebuilds the core clock's tree where release 3.0's reports showed it
+lost: skew at the registers 37.9 ps against release 2.2's 20.2 ps, mean insertion at
+SS 405.7 ps against 347.3 ps, and 3,762 hold cells against 3,276 (the run record of
+the clock tree reads release 3.0's tree by register group).
+
+The macro branch is built for speed. Each macro's clock gate is ICGx8DC, the size
+for the macro's 25 fF clock pin (36 to 38 ps from CLK to GCLK at SS, against 80 to
+113 ps for the ICGx2 that synthesis gives), and stands at the macro's clock pin. A
+buffer at the clock port drives one buffer for each pipe, at the centre of that
+pipe's five gates, and each of those drives its gates alone: two levels, where the
+tree builder had made five for ten pins. The register tree then waits behind five
+BUFx12 delay stages instead of seven until the macros lead it by 88 ps at FF, the
+aim above the 75 ps that the macros' input hold needs.
+
+Each register-tree gate stands at the centre of the flops it clocks, and the tree
+builder, estimating wires with the same extraction rules as the routed layout,
+spends no skew on timing and balances the gated subtrees against the free
+registers to a 6 ps limit. Wide gated subtrees (a queue slot's flops span up to
+254 um, a thread context's about 180 um) hold most of the routed skew. The flow can
+split such a gate into copies, one at the centre of each part of its flops within
+a reach (``cts(gate_reach)``), which took the routed skew to 21 ps; but each copy
+moves the buffers that spread its part from below the gate, where they switch only
+while it is open, to above it, where they switch every cycle, and that cost more
+clock power than the power goal outside the macros leaves. Release 3.1 therefore
+builds with no split, and balances the routed tree instead: the ECO stage resizes,
+one at a time, the clock cells on the paths to the latest and earliest registers
+while the skew falls, which costs no clock power.
+
+================================ ============= ============= =============
+``clk`` at the registers, routed release 2.2   release 3.0   release 3.1
+================================ ============= ============= =============
+mean insertion at SS / FF        347.3 / 210.7 405.7 / 242.8 356.2 / 215.0
+skew at SS / FF                  21.0 / 17.6   37.4 / 29.9   24.0 / 28.0
+macros' lead at FF, least        86.9          83.5          90.5
+register tree delay stages       5             7             5
+================================ ============= ============= =============
+
+Payload reads by bank save the macros' model about one 128-bit read in three
+compares (section Execution pipe); the enables come from the AD stage's registers,
+as the chip enables did.
+
+The targets of release 3.1 are release 2.2's figures, before the clock gates: skew
+at the registers at most 20.2 ps at SS and at FF (2.2's sign-off figure), port skew
+at most 10.7 ps (2.2's widest port register from the mean at SS), at most 3,276 hold
+cells, and a mean insertion at SS of at most 2.2's 347.3 ps plus the macro gates'
+own delay, which 2.2 did not have: the project's clock report takes the mean less
+the gates' mean CLK to GCLK delay at SS and bounds that by 347.3 ps. A payload
+bank's gate, read only for the compares whose bytes it holds, is bounded to 0.75 of
+the workload's cycles. On the locked workload ``power_mw`` is at most 45.0 and the
+power outside the macros at most 9.4 mW. The read term of the payload gates'
+enables keeps over 100 ps of setup at SS (213.9 ps at least in release 3.1; the row
+write term, 88.6 ps at least, is the later one).
+
 Timing budget
 -------------
 
@@ -612,7 +673,8 @@ need 50 ps of hold on every input, so their clock pins are driven ahead of the f
 tree, by at least 75 ps at FF. Hold does not follow the period, so the lead's floor
 is the same in both grades. The delay buffers that make the lead are about twice as
 slow at SS, where the lead is 150 to 175 ps (release 3.0, with the macros' clock
-gates: 133.6 to 165.5 ps). The AD stage and the path from NX to
+gates: 133.6 to 165.5 ps; release 3.1, with the macro branch built for speed: 167.2
+to 196.3 ps). The AD stage and the path from NX to
 the stack address pay for that lead, less the macros' 50 ps of setup, and the RD
 stage gains it.
 

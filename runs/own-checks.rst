@@ -281,3 +281,44 @@ version read the revert step's bound in the wrong unit, stopped reverting at
 0.1 ps, and failed with ``setup at ss is 0.1 ps after the stage, against 48.8 ps
 before``, exit 1. It also fails when no synchronizer flop matches its kept names
 (not seen failing: the names are in settings.tcl and match five flops).
+
+Release 3.1 checks
+------------------
+
+On the working build of release 3.1 (the layout of runs/clock-tree.rst, run A):
+
+- Clock report bounds (``scripts/clock_report.tcl`` with ``BOUNDS``): with
+  ``skew=40 insertion=300 port_skew=5`` it printed ``FAIL: insertion is 317.7 ps,
+  over its bound of 300 ps`` and ``FAIL: port_skew is 6.9 ps, over its bound of 5
+  ps`` and ended with exit 1; with the project's bounds it fails on the two skew
+  bounds (33.1 and 31.5 ps on run A, 24.0 and 28.0 ps on run B, against 20.2), which ``make clock-bounds-final`` takes
+  as the listed misses of ``CLOCK_MISSES``. Given ``SPEF_SS`` without ``SPEF_FF``
+  it stopped with ``SPEF_SS and SPEF_FF go together`` (it used to fall back to
+  placement estimates).
+- Hold report bound: with ``HOLD_CELLS_MAX=3000`` it printed ``FAIL: 3239 hold
+  cells, over the bound of 3000`` and ended with exit 1.
+- Clock group report (``scripts/clock_groups.tcl``), on copies of release 3.0's
+  databases: with both report gates renamed it reported them unclassified and
+  ``register group 'report gates' is empty``; with a missing SPEF it stopped on the
+  missing parasitics; given one SPEF it asked for both; checked against another
+  stage's clock report it reported both corners as not matching. Each ended with
+  exit 1.
+- Directed payload read run (``scripts/payload_reads.tcl``): with
+  tests/payload/wrong_bank.patch (the spill test from 11, so a compare at offset
+  bits 3:0 of 10 reads one bank) ``PAYLOAD READS FAIL, 692 failures`` (19 reports,
+  673 bytes; ``make payload-reads-fault`` repeats it in every ``make signoff``);
+  with tests/faults/payload_bank_enable.patch 8048 failures; on a netlist copy with
+  one byte flop renamed it did not start (``no instance ... u_pipe1.cm_bytes[6][7]``);
+  with two byte flops swapped 1814 byte failures; on an RTL copy that never raises
+  ``mr_valid`` it stopped after 20 us with nothing moving; with no simulator it gave
+  no verdict. Each ended with exit 1. Its "no compare checked" and "offset not
+  covered" failures were not seen, since no input short of editing the bench reaches
+  them.
+- The held sign-off bench on tests/faults/payload_bank_enable.patch: bench FAIL, 9
+  of its 12 runs failing; on tests/payload/wrong_bank.patch only 1 of 12 runs fails
+  (``limits``), so the spill threshold rests mainly on the directed run.
+- Payload gate duty bound (``GATE_DUTY_BOUNDS``, 0.75): ``scripts/gate_duty.py`` on
+  release 3.0's final netlist and workload activity, where every compare read both
+  banks, printed ``gate_duty: 4 gates over their duty bound:
+  u_pipe0.u_payload.u_bank_hi.u_gate.u_icg has an enable duty of 0.970, over its
+  bound of 0.750`` and ended with exit 1; release 3.1 reads 0.682 to 0.698.

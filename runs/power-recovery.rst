@@ -148,3 +148,41 @@ that kept both flops of every synchronizer at LVT passed sign-off with hold at F
 of +18.7 ps (the register port reset synchronizer's second flop into the next
 register), under the 20 ps margin; attempt 4 keeps only the first flops, which set
 the resolution time.
+
+Release 3.1: payload reads by bank
+----------------------------------
+
+Release 3.0's payload banks were open in 97% of cycles, since every compare read
+both 128-bit banks. Release 3.1 reads only the bank or banks that hold a compare's
+bytes. The sign-off power check on the locked workload, release 3.0's release build
+against release 3.1's working build (commit e093e32, the layout of run B of the
+clock tree record; run A, without the clock balance, read the same to 0.001 mW):
+
+=================================== ============ ============ ==========
+part, mW                            release 3.0  release 3.1  change
+=================================== ============ ============ ==========
+SRAMs, stated power                 21.42        21.42        0
+SRAMs, their model                  16.43        13.62        -2.81
+flip-flops, latches and clock gates 4.55         4.51         -0.04
+clock tree                          2.86         2.95         +0.09
+other logic                         1.89         1.91         +0.02
+total (``power_mw``)                47.15        44.41        -2.74
+outside the macros                  9.30         9.37         +0.07
+of which leakage, all cells         1.31         1.31         0
+=================================== ============ ============ ==========
+
+Both goals of signoff/rxe.toml are met: ``power_mw`` 44.41 against 45.0, and 9.37 mW
+outside the macros against 9.4. The saving is the macros' model's alone, stated apart
+as in release 3.0: that model charges its clock energy on every edge that reaches a
+macro, so one 128-bit read in place of two saves it a full macro's edge, while a
+compiled production memory would save less. Each payload bank's gate is now open in
+0.682 to 0.698 of the workload's cycles (``scripts/gate_duty.py``; bound 0.75), against
+0.970 to 0.976. Outside the macros the clock tree costs 0.09 mW more: the macros'
+gates are ICGx8DC in place of ICGx2, and the tree is rebuilt (runs/clock-tree.rst).
+
+The clock tree's attempts were judged against these goals too. Splitting the wide
+gated subtrees into gate copies (run a8, 325 copies) read 45.79 mW, clock power 4.41
+mW against 3.10, and 10.75 mW outside the macros; macro gates of ICGx5 with no split
+(run e7) read 44.48 mW and 9.44 mW outside the macros, and e7 with only the loader's
+queue slot gates split (run e10, 52 copies) 44.75 and 9.71 mW. Each misses the goal
+outside the macros, so the release builds none of them.

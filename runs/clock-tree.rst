@@ -1,0 +1,161 @@
+Clock tree of the gated design (release 3.1)
+============================================
+
+Release 3.0 added 117 clock gates. Its routed clock at the registers of ``clk`` had
+37.4 ps of skew at SS (37.9 ps by the sign-off timer), against 20.2 ps in release 2.2,
+a mean insertion of 405.7 ps at SS against 347.3 ps, and 3,762 hold cells against
+3,276. This record reads release 3.0's tree by register group, says where the skew
+and the insertion came from, and gives each change of release 3.1 with its effect.
+Every figure here is from the project's clock report (``scripts/clock_report.tcl``)
+or clock group report (``scripts/clock_groups.tcl``) on the routed, extracted layout
+unless it says the tree stage; each attempt was one full build from synthesis to the
+final layout at four threads.
+
+Release 3.0's tree by group
+---------------------------
+
+``make clock-groups-final`` on release 3.0's own build (``clk``, ps; "against all" is
+the group's mean less the mean of all registers):
+
+========================= ========= ============================ ============================ ==========
+group                     registers tree stage SS least/mean/max routed SS least/mean/max       against
+                                                                                              all, SS
+========================= ========= ============================ ============================ ==========
+free                      2,470     398.3 / 407.4 / 415.0        390.8 / 400.8 / 414.3        -4.9
+thread context gates      5,616     397.9 / 410.1 / 422.0        391.3 / 406.7 / 421.3        +1.0
+counter gates             480       409.6 / 412.5 / 417.5        402.4 / 405.7 / 410.9        -0.0
+queue and FIFO slot gates 2,432     401.9 / 410.6 / 422.0        396.2 / 407.3 / 426.4        +1.6
+window gates              288       410.5 / 413.6 / 420.2        403.9 / 407.9 / 414.1        +2.2
+accept gates              322       409.3 / 412.6 / 420.7        406.0 / 409.3 / 419.7        +3.6
+report gates              136       410.4 / 416.6 / 421.9        410.5 / 413.6 / 428.2        +7.9
+spares                    53        403.8 / 408.6 / 414.2        397.1 / 403.1 / 412.4        -2.6
+all                       11,797    397.9 / 410.0 / 422.0        390.8 / 405.7 / 428.2        
+========================= ========= ============================ ============================ ==========
+
+At FF the same layout read 234.0 / 245.7 / 258.2 ps at the tree stage (24.1 ps of
+skew) and 229.6 / 242.8 / 259.5 ps routed (29.9 ps).
+
+Where the skew came from. The latest pins were ``u_pipe0.rpt_window`` behind pipe 0's
+report gate (428.2 ps), the earliest a free register of the loader (390.8 ps). The
+group means lie within 12.8 ps of each other; most of the skew lies inside the gated
+subtrees. With every subtree's mean moved onto the mean of all, 30.8 ps of skew
+would remain. A gate's own spread follows the span of its flops (correlation 0.90
+over the 107 register-tree gates): a window gate's 9 flops within 10 um spread
+0.2 ps, a queue slot's 264 flops over up to 254 um spread up to 27.7 ps, a thread
+context's 117 flops over about 180 um 12.8 ps. The slot gates stood 18 um, the
+accept gates 24 um from the centre of their flops. Routing took every group 3 to
+7 ps earlier than the tree stage's estimate, the free registers most (6.6 ps) and
+the gated groups least (3.0 to 3.4 ps), and single leaves of wide gated subtrees up
+to 16 ps later.
+
+Where the insertion came from. The macros' gates (ICGx2, the size that synthesis
+gave) took 80 to 113 ps from CLK to GCLK at SS for the 25 fF clock pin of a macro,
+some stood up to 43 um from that pin, and the tree builder made five levels of
+buffers for the macro branch's ten pins (202 ps at SS to the latest gate). The
+register tree then waited behind seven BUFx12 delay stages (about 21 ps each at
+SS) for the macros' 88 ps lead at FF.
+
+Changes and attempts
+--------------------
+
+All attempts build the release 3.1 RTL (payload reads by bank, revision 0x04).
+Skew is at the registers of ``clk``; insertion is the mean at SS; "tree" is the
+clock tree stage's estimate, "routed" the final layout.
+
+==== ====================================================== ============ ============= ========= =========
+run  change                                                 tree SS / FF routed SS / FF insertion setup SS
+                                                            skew, ps     skew, ps      SS, ps    (flow), ps
+==== ====================================================== ============ ============= ========= =========
+a0   release 3.0's flow on the 3.1 RTL                      16.0 / 18.5  33.7 / 32.4   426.2     47.2
+a1   macro gates ICGx8DC, at their macro's clock pin        20.7 / 18.3  46.5 / 39.9   403.5     42.6
+a2   macro branch by hand: a buffer at the port, one per    20.7 / 18.3  42.5 / 34.7   373.3     21.5
+     pipe at the centre of its five gates
+a5   register-tree gates split at 60 um, copies at the      17.7 / 15.7  27.9 / 22.3   373.1     16.4
+     centre of their flops; skew limit 12, no useful skew
+a6   as a5, parts down to 2 flops                           20.2 / 19.2  28.2 / 20.9   378.5     24.1
+a7   as a5, clock nets held to 1.2 times their              17.7 / 15.7  28.0 / 22.3   373.1     16.9
+     half-perimeter in routing
+a8   as a5, tree estimated with the extraction rules        14.6 / 15.6  24.3 / 22.7   376.4     17.4
+a9   as a8, leaves of at most 20 pins within 25 um          22.9 / 19.5  29.5 / 26.2   362.1     35.1
+e1   as a8, split at 40 um                                  14.0 / 14.8  21.7 / 20.3   371.7     6.1
+e2   as a8, skew limit 6 ps, leaf slew aim 30 ps            12.4 / 12.1  25.5 / 19.7   364.9     --
+e3   as a8, split at 30 um                                  14.4 / 13.4  23.5 / 21.6   370.4     22.8
+e4   as e1, skew limit 6 ps, leaf slew aim 30 ps            12.0 / 11.2  21.0 / 18.7   378.9     17.6
+e5   as e4, leaf slew aim 25 ps                             18.3 / 16.9  37.3 / 32.2   370.9     20.6
+e6   as e4, split at 50 um                                  14.2 / 16.6  25.4 / 24.1   371.0     42.2
+A    as a8 with no split, skew limit 6 ps                   17.8 / 19.3  33.1 / 31.5   354.4     27.1
+e7   as A, macro gates ICGx5                                --           28.3 / 24.0   368.3     36.9
+e9   as e7, the loader's and dispatcher's queue slot gates  --           29.2 / 18.4   377.3     49.6
+     split at 60 um (64 copies)
+e10  as e7, the loader's queue slot gates split at 60 um    --           22.8 / 23.0   386.1     43.3
+     (52 copies)
+B    released: as A, with the clock balance in the ECO's    17.8 / 19.3  24.0 / 28.0   356.2     26.7
+     first two rounds (22 clock cells resized)
+==== ====================================================== ============ ============= ========= =========
+
+The clock balance (run B) works on the routed, extracted database. Resizing the
+clock cells on the path to the latest or the earliest register moves that subtree by
+a few picoseconds (the latest leaf of run A, ``clkbuf_leaf_0__12841_``, from BUFx12 to
+BUFx16f: -5.3 ps at that pin, skew 33.1 to 30.1 ps at SS). One move at a time, and
+only those that lower the skew, took it to 24.8 / 27.6 ps on the wires as routed in
+14 moves. Routing those moves again put one leaf 14 ps later than the balance had it
+(38.4 ps at SS), so the second round balances again on the new wires (8 moves); the
+third round's repairs left 24.0 / 28.0 ps. A first try that resized every leaf off
+the mean by more than 2 ps at once (366 leaves) raised the skew to 28.6 ps and was
+undone. The balance resizes only: the sign-off power check read 9.372 mW outside the
+macros for run B against 9.372 for run A. What is left at FF is one leaf of the
+loader's second queue, slot 2 (232.0 ps, 4.7 ps after the next), whose driver and gate
+no size moves without raising the skew elsewhere.
+
+(The flow's setup figure is the worst over its own constraints, whose worst paths are
+``scan_en`` into scan-enable pins; the functional mode's sign-off setup is given in
+the release record.) Also tried, with no gain: the tree builder's own copies of clock
+gates (``-clone_clock_gates``, which made none, since the gates are kept from repair),
+its retuning of the standing tree at the clock tree stage (skew 18.9 to 19.4 ps) and
+on the routed tree (every round undone: it counts the macro branch's lead, and then
+every edge of both corners, as skew of ``clk``, 238 and 40.7 ps), and a scripted
+resizing of the leaf drivers that hold the latest and earliest registers on the
+extracted wires, whose first round raised the skew (24.3 to 28.6 ps) and was undone.
+
+What each change gave:
+
+- The macro gates at ICGx8DC and at their pins cut CLK to GCLK from 80 to 113 ps to
+  36 to 38 ps at SS (18 ps at FF), and the hand-built branch brought the macros'
+  clock to 158 to 190 ps at SS. The register tree now waits behind five delay stages
+  instead of seven: mean insertion 354.4 ps at SS (405.7 in release 3.0), 317.7 ps
+  less the gates' own delay, against the target of 347.3 ps.
+- Splitting the wide gated subtrees is what lowered the routed skew: 42.5 ps to
+  27.9 ps at 60 um, 21.7 ps at 40 um, 21.0 / 18.7 ps with the tighter tree limits.
+  Reading the extraction rules before the tree took 3.6 ps more off at SS. Parts
+  smaller than 40 um, or of fewer than 8 flops, gave more trees whose means the
+  builder balances in coarse steps, and the skew rose again.
+- Splitting costs clock power. Each copy of a gate moves the buffers that spread its
+  part of the flops from below the gate, where they switch only while the gate is
+  open (10% of cycles in the workload), to above it, where they switch in every
+  cycle. On a8's layout (325 copies) the sign-off power check read 45.79 mW in all,
+  clock power 4.41 mW against release 3.0's 3.00, and 10.75 mW outside the macros,
+  over both power goals (45.0 and 9.4 mW); e4 (435 copies) has more. The release
+  keeps the power goals and builds with no split (run A; 9.37 mW outside the
+  macros). Splitting only the loader's queue slot gates (run e10, 52 copies, with
+  ICGx5 at the macros) reached 22.8 / 23.0 ps but read 9.71 mW outside the macros,
+  and ICGx5 alone (run e7) 9.44 mW. The release's gates stand at the
+  centre of their flops, the tree has the tighter limits and the extraction rules,
+  and the routed skew is 33.1 ps at SS and 31.5 ps at FF before the ECO stage's
+  clock balance (run A) and 24.0 / 28.0 ps after it (run B).
+
+Result and what stays open
+--------------------------
+
+Release 3.1's routed clock (run B, the working build of commit e093e32): skew 24.0
+ps at SS and 28.0 ps at FF (29.7 ps by the sign-off command; release 3.0: 37.9), over
+the 20.2 ps target at both corners after the attempts above; mean insertion 356.2 ps
+at SS, 319.4 ps less the macro gates' 36.8 ps (target 347.3); port skew 7.0 ps at SS
+over 412 port registers by the project's clock report, 7.6 ps by the sign-off
+command (target 10.7); hold cells 3,246 (target 3,276); macros' lead at FF at least
+90.5 ps (75 needed, 88 aimed at).
+``make clock-bounds-final`` fails on the two skew bounds, which stand in
+``CLOCK_MISSES`` as listed misses, and the sign-off goal ``clock_skew_ns`` stands in
+signoff/pending with this cause. What would close it: gated subtrees balanced
+without moving buffers above the gates (a split that keeps the copies' spreading
+buffers below them, or a tree builder that balances a wide gated subtree itself),
+so that the 21 ps of run e4 comes without its clock power.
