@@ -79,6 +79,9 @@ counter freeze in metal only on release 2.1's layout, its spares, distances and
 delays, frozen figures, timing, equivalence, GDS layers and bench) and
 release-2.2.rst (its release build), power-recovery.rst (release 3.0: power by part and
 unit before and after, each fix with its saving and timing cost, gate enable duties, the
-model's share and each attempt) and release-3.0.rst (its release build). The run on c9cd195 failed only the die area goal and the record
+model's share and each attempt; from release 3.1 also the payload reads by bank),
+release-3.0.rst (its release build), clock-tree.rst (release 3.1: release 3.0's clock
+tree by register group, each attempt at the skew and insertion, the clock balance on the
+routed database) and release-3.1.rst (its release build). The run on c9cd195 failed only the die area goal and the record
 of figures (second-pass.rst).
 signoff.csv is written by the sign-off command's ``--record`` option, not by hand.
