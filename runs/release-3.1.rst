@@ -250,5 +250,6 @@ Mutants of the new logic. The sign-off run drew 30 mutants for ``all`` (all caug
 one equivalent, one set aside) and 20 for ``control``, of which one survived: mutant
 104, ``~rd_offset[4]`` stuck at 1 in ``low_read``, which reads the low payload bank
 on every compare. It changes power, not function, so the held bench cannot see it;
-it stands in signoff/pending (a project row, added after the release build) with the
-test that would catch it. Coverage: 708 of 708 lines and 279 of 279 branches.
+it is listed with the test that would catch it in the README's open items (the
+sign-off command takes pending rows only for its own checks, and its mutant check
+passes, 19 of 20 caught against a bar of 70%). Coverage: 708 of 708 lines and 279 of 279 branches.
