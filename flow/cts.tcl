@@ -270,8 +270,15 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+set tree_options {}
+if {$cts(buffer_distance) > 0} {
+  lappend tree_options -distance_between_buffers $cts(buffer_distance)
+}
+if {$cts(leaf_diameter) > 0} {
+  lappend tree_options -sink_clustering_max_diameter $cts(leaf_diameter)
+}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
-  -may_skew 0 -useful_skew 0 -max_sink_slew $cts(max_sink_slew) -apply_ndr none
+  -may_skew 0 -useful_skew 0 -max_sink_slew $cts(max_sink_slew) -apply_ndr none {*}$tree_options
 lap "register trees"
 
 # Macro branch from the clock port

@@ -183,6 +183,12 @@ set cts(root_buffer) BUFx24_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(max_skew) 6
 set cts(max_sink_slew) 50
+# Longest wire between two cells of the tree and largest span of a leaf's flops, in um; 0 leaves the builder's
+# own. Buffering every 50 um with leaves of at most 60 um took the routed skew at sign-off from 29.7 to
+# 19.4 ps, but the builder buffers the ungated tree too: 0.54 mW more outside the macros, over the
+# power goal there, and 3,970 hold cells (runs/clock-tree.rst, run d50m60). Release 3.1 builds with neither.
+set cts(buffer_distance) 0
+set cts(leaf_diameter) 0
 set cts(port_buffer) BUFx4_ASAP7_75t_L
 set cts(port_driver_reach) 10.0
 set cts(macro_clock_pin) clk
