@@ -159,3 +159,126 @@ signoff/pending with this cause. What would close it: gated subtrees balanced
 without moving buffers above the gates (a split that keeps the copies' spreading
 buffers below them, or a tree builder that balances a wide gated subtree itself),
 so that the 21 ps of run e4 comes without its clock power.
+
+Attempts after the release: the skew goal against the power goal
+-----------------------------------------------------------------
+
+After release 3.1 the tree was read again, leaf by leaf, and 28 more full builds
+(synthesis to the final layout, release 3.1's RTL and flow at commit 067a30d with
+the change named) tried what that reading pointed to. None meets both the skew
+goal (20.2 ps) and the power goal outside the macros (9.4 mW): the one that meets
+the skew goal at sign-off spends 0.54 mW more outside the macros.
+
+What the reading showed (release 3.1's working build):
+
+- Sign-off's ``clock_skew_ns`` is the spread of the late (derated by 1.05) clock
+  arrivals at the registers of ``clk``, at the corner where it is widest, on the
+  sign-off command's own extraction. The project's clock report takes the mean of
+  the early and late arrivals on the flow's extraction. On this build the sign-off
+  figures were 26.5 / 27.5 / 29.7 ps (SS / TT / FF) against 24.0 / 28.0 ps (SS /
+  FF) by the own report. The two extractions differ by up to 4.9 ps on single
+  leaves at the end of long wires (clock nets: 8.5% less capacitance and 2% more
+  resistance by sign-off's, median over 772 nets).
+- The routed skew comes from long unbuffered wires inside wide gated subtrees. The
+  loader queue slots' ``window`` flops stand about 130 um from the rest of their
+  slot: one BUFx16f of the slot's subtree drove a 130 um wire to a BUFx4 beside four
+  flops, and that leaf arrived 22 ps after its siblings at FF; one leaf of slot 2
+  spanned 90 um. Routing such wires took 9 to 13 ps more than the tree stage's
+  estimate at the leaf drivers' outputs, while the wires from the leaves to the
+  flops matched the estimate within 0.6 ps (standard deviation).
+- The clock balance of the ECO stage resizes one cell at a time and keeps a move
+  only if it lowers the larger corner's skew; where several leaves share an
+  extreme, no single move does, and it stops.
+
+Attempts (skew by the project's clock report on the final layout, SS / FF, ps;
+"routed" is before the ECO stage's balance; power outside the macros by the
+sign-off power check where it was run, else an estimate, marked (est.), made in
+the layout tool at TT with the sign-off run's pin activities of release 3.1 taken
+over by name, which read 0.07 to 0.15 mW above the sign-off check on the four
+builds that both read; hold cells by ``make hold-report-final``):
+
+======= =============================================== ============= ============= ============ ============= ===========
+run     change against release 3.1                      routed        final         mean ins. SS power outside hold cells
+                                                        SS / FF       SS / FF       ps           macros, mW
+======= =============================================== ============= ============= ============ ============= ===========
+B       release 3.1 (the release build)                 33.1 / 31.5   24.0 / 28.0   356.2        9.372         3,246
+w1      clock balance by a window: every register       --            25.7 / 28.5   --           --            --
+        outside a 16 ps window costs its distance
+        squared (on B's routed database)
+Bf      balance with twelve buffer sizes, 150 moves     33.1 / 31.5   26.5 / 26.7   356.3        9.47 (est.)   3,261
+d40     tree cells at most 40 um apart                  30.9 / 19.7   22.4 / 19.4   429.9        --            --
+d50     at most 50 um apart                             30.4 / 18.9   19.7 / 14.3   372.7        9.868         3,539
+d50w    d50, window balance                             30.4 / 18.9   20.7 / 16.7   372.2        --            --
+d50r3   d50, three balance rounds                       30.4 / 18.9   20.6 / 16.0   372.8        --            --
+d50m60  d50, leaves of at most 60 um                    23.4 / 18.9   14.6 / 13.4   393.7        9.915         3,970
+m80     d50, leaves of at most 80 um                    34.3 / 24.2   20.4 / 22.6   370.2        10.03 (est.)  3,527
+m60c40  d50m60, leaves of at most 40 flops              36.0 / 22.9   24.4 / 19.5   370.9        9.62 (est.)   3,476
+sl50    d50m60, leaf slew aim 50 ps                     24.8 / 20.3   21.4 / 19.8   345.4        9.80 (est.)   3,674
+d60     at most 60 um apart                             30.1 / 22.2   20.5 / 17.9   362.9        9.71 (est.)   --
+d70     at most 70 um apart                             34.9 / 30.4   29.1 / 28.0   363.0        --            --
+d90     at most 90 um apart                             31.3 / 25.3   20.6 / 20.5   373.1        --            --
+g50     gated subtrees built first at 50 um, the rest   37.4 / 28.4   32.4 / 25.2   380.5        9.87 (est.)   --
+        of the tree then around them
+gp      g50, each gated subtree evened out below its    34.0 / 25.1   27.6 / 22.1   381.7        10.31 (est.)  3,718
+        gate with 424 buffers (58 to 210 ps at SS
+        before)
+rb      B's tree, then the 64 gated subtrees wider      105.0 / 71.0  --            --           --            --
+        than 60 um built again at 50 um
+L67     clock nets on M6 to M7, estimated on M6         26.2 / 21.4   21.9 / 18.4   379.2        9.522         3,325
+Lf      L67, balance with twelve buffer sizes           26.2 / 21.4   21.2 / 17.2   378.8        9.65 (est.)   3,317
+X1      d50m60 with 40 flops a leaf, slew aim 50 ps,    --            27.3 / 20.5   381.7        9.38 (est.)   3,765
+        twelve sizes
+X2      L67 with d50m60 and slew aim 50 ps              --            21.9 / 19.2   371.8        9.87 (est.)   3,499
+X3      L67 at 80 um, twelve sizes                      30.7 / 20.5   24.8 / 18.4   379.1        9.30 (est.)   3,407
+Y2      L67 at 60 um, leaves of at most 60 um           25.5 / 18.5   21.7 / 18.1   373.5        9.79 (est.)   3,496
+Z3      L67 at 100 um, leaves of at most 60 um          34.5 / 31.4   28.7 / 28.7   366.7        9.63 (est.)   3,240
+======= =============================================== ============= ============= ============ ============= ===========
+
+Six more builds (d50m60 on M6; d50m60 with 30 flops a leaf; L67 at 50 and at 80
+um with leaves of at most 60 um; 80 um on M5 with leaves of at most 60 um; d50 with
+leaves of at most 40 um) ended in the leakage stage, which left hold at FF 9.7 to
+19.4 ps on the ``mr_data`` outputs, under the 20 ps margin; rb missed setup by 7.0
+ps at its final stage. Two builds that set a slew limit at the registers of 60 and
+70 ps gave d50m60's layout exactly (the tree's own slew aim, 36.5 ps, lies under
+both), and one with an aim of 60 ps gave sl50's.
+Adding a delay stage to the macro branch when the macros lead by more than a stage
+over the aim changed nothing: at the tree stage the lead stayed under that.
+
+Sign-off's clock and power checks (``signoff run --only`` with those checks, each
+in an output folder of its own) on release 3.1 and three of the builds:
+
+============= =================== ============= ============ =========== ============
+build         clock_skew_ns SS /   port skew,    latency, ps  power_mw    outside the
+              TT / FF, ps          ps                                     macros, mW
+============= =================== ============= ============ =========== ============
+B (release)   26.5 / 27.5 / 29.7   18.2 [#]_     355.7        44.41       9.372
+d50           22.5 / 18.6 / 17.1   14.6          372.9        44.905      9.868
+d50m60        19.4 / 17.0 / 16.4   12.4          394.4        44.951      9.915
+L67           23.5 / 21.4 / 20.3   14.3          379.1        44.558      9.522
+============= =================== ============= ============ =========== ============
+
+.. [#] Sign-off's ``port_skew_ns`` figure as its report gives it. The 7.6 ps of port
+   skew in the release record is another reading of the port registers (functional
+   mode, SS) and is not compared here.
+
+Where the power goes. d50m60 meets the skew goal at every corner, but the tree
+builder applies the 50 um bound to the whole tree: the ungated part, which switches
+in every cycle, took repeaters on its upper levels and 191 leaves of about 13
+flops in place of 118 of about 30, 2.63 mW against release 3.1's 2.13 (estimate),
+and the gated subtrees 0.77 against 0.68 mW. The builder's options hold one bound
+for all nets; building the gated subtrees apart (g50, gp) lost the balance between
+them and the rest, since their depth then ran from 58 to 210 ps at SS. The deeper
+tree also raised the macros' lead at FF to 107 ps and the hold cells to 3,970
+(paths out of the macros 447 cells against 219, port inputs 1,111 against 850),
+and the mean insertion to 393.7 ps, over the 347.3 ps target plus the macro gates'
+36.8 ps. X3 (clock nets on M6 to M7, 80 um) reads 0.17 mW under release 3.1 by the
+estimate, at 24.8 ps of skew.
+
+So the skew goal and the power goal outside the macros are not met together by any
+tree that these builds reach: the skew goal costs about half a milliwatt of clock
+power in the ungated tree. Release 3.1 stays as built, with the skew goal open.
+``cts(buffer_distance)`` and ``cts(leaf_diameter)`` (flow/settings.tcl; 0, the
+settings, leaves both to the builder and builds release 3.1 unchanged, final DEF
+and netlist checksums equal) rebuild d50m60 at 50 and 60. What would let both
+goals stand: fewer registers on the ungated tree (release 3.1 clocks 2,518 of its
+registers in every cycle), or a power goal outside the macros of 10.0 mW.
