@@ -238,7 +238,10 @@ Six more builds (d50m60 on M6; d50m60 with 30 flops a leaf; L67 at 50 and at 80
 um with leaves of at most 60 um; 80 um on M5 with leaves of at most 60 um; d50 with
 leaves of at most 40 um) ended in the leakage stage, which left hold at FF 9.7 to
 19.4 ps on the ``mr_data`` outputs, under the 20 ps margin; rb missed setup by 7.0
-ps at its final stage. Two builds that set a slew limit at the registers of 60 and
+ps at its final stage. The leakage stage's low reading is not its swaps: on the d50
+build with leaves of 40 um it read 8.1 ps at FF before any swap, where the ECO
+stage had read 24.0 ps, and a session with the fast corner alone read 21.0 ps on
+the ECO stage's database and 22.3 ps after the swaps on the worst output. Two builds that set a slew limit at the registers of 60 and
 70 ps gave d50m60's layout exactly (the tree's own slew aim, 36.5 ps, lies under
 both), and one with an aim of 60 ps gave sl50's.
 Adding a delay stage to the macro branch when the macros lead by more than a stage
