@@ -63,7 +63,7 @@ Skew is at the registers of ``clk``; insertion is the mean at SS; "tree" is the
 clock tree stage's estimate, "routed" the final layout.
 
 ==== ====================================================== ============ ============= ========= =========
-run  change                                                 tree SS / FF routed SS / FF insertion setup SS
+run  change                                                 tree SS / FF routed SS/FF  insertion setup SS
                                                             skew, ps     skew, ps      SS, ps    (flow), ps
 ==== ====================================================== ============ ============= ========= =========
 a0   release 3.0's flow on the 3.1 RTL                      16.0 / 18.5  33.7 / 32.4   426.2     47.2
@@ -163,7 +163,7 @@ so that the 21 ps of run e4 comes without its clock power.
 Attempts after the release: the skew goal against the power goal
 -----------------------------------------------------------------
 
-After release 3.1 the tree was read again, leaf by leaf, and 28 more full builds
+After release 3.1 the tree was read again, leaf by leaf, and 31 more full builds
 (synthesis to the final layout, release 3.1's RTL and flow at commit 067a30d with
 the change named) tried what that reading pointed to. None meets both the skew
 goal (20.2 ps) and the power goal outside the macros (9.4 mW): the one that meets
@@ -232,6 +232,11 @@ X2      L67 with d50m60 and slew aim 50 ps              --            21.9 / 19.
 X3      L67 at 80 um, twelve sizes                      30.7 / 20.5   24.8 / 18.4   379.1        9.30 (est.)   3,407
 Y2      L67 at 60 um, leaves of at most 60 um           25.5 / 18.5   21.7 / 18.1   373.5        9.79 (est.)   3,496
 Z3      L67 at 100 um, leaves of at most 60 um          34.5 / 31.4   28.7 / 28.7   366.7        9.63 (est.)   3,240
+W1      L67 at 50 um, leaves of at most 60 um, twelve   --            21.2 / 17.3   376.6        10.08 (est.)  3,570
+        sizes; leakage stage's hold check off [#]_
+W2      as W1 at 80 um [#]_                             --            20.5 / 17.6   369.5        9.83 (est.)   3,453
+W3      80 um on M5, leaves of at most 60 um, twelve    --            21.6 / 16.0   367.5        9.67 (est.)   3,407
+        sizes; leakage stage's hold check off [#]_
 ======= =============================================== ============= ============= ============ ============= ===========
 
 Six more builds (d50m60 on M6; d50m60 with 30 flops a leaf; L67 at 50 and at 80
@@ -259,6 +264,14 @@ d50           22.5 / 18.6 / 17.1   14.6          372.9        44.905      9.868
 d50m60        19.4 / 17.0 / 16.4   12.4          394.4        44.951      9.915
 L67           23.5 / 21.4 / 20.3   14.3          379.1        44.558      9.522
 ============= =================== ============= ============ =========== ============
+
+.. [#] W1 to W3 are three of the six builds that stopped in the leakage stage (see
+   below), built again with its hold check taken out, for their figures only; they
+   are not candidates for a release as built.
+
+.. [#] As W1.
+
+.. [#] As W1.
 
 .. [#] Sign-off's ``port_skew_ns`` figure as its report gives it. The 7.6 ps of port
    skew in the release record is another reading of the port registers (functional
