@@ -245,8 +245,10 @@ leaves of at most 40 um) ended in the leakage stage, which left hold at FF 9.7 t
 19.4 ps on the ``mr_data`` outputs, under the 20 ps margin; rb missed setup by 7.0
 ps at its final stage. The leakage stage's low reading is not its swaps: on the d50
 build with leaves of 40 um it read 8.1 ps at FF before any swap, where the ECO
-stage had read 24.0 ps, and a session with the fast corner alone read 21.0 ps on
-the ECO stage's database and 22.3 ps after the swaps on the worst output. Two builds that set a slew limit at the registers of 60 and
+stage had read 24.0 ps. A session with SS and FF loaded, as the stage's, timed
+that output at FF with slow delays (19.0 ps early for a BUFx12 of the clock's root
+that a session with FF alone times at 13.5 ps) and read 8.1 ps; with FF alone it
+read 21.0 ps on the ECO stage's database and 22.3 ps after the swaps. Two builds that set a slew limit at the registers of 60 and
 70 ps gave d50m60's layout exactly (the tree's own slew aim, 36.5 ps, lies under
 both), and one with an aim of 60 ps gave sl50's.
 Adding a delay stage to the macro branch when the macros lead by more than a stage
