@@ -40,18 +40,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=smoke +revision=4",
-      "+test=review +revision=4",
-      "+test=limits +revision=4",
-      "+test=random +seed=1 +revision=4",
-      "+test=counter_freeze +seed=2 +revision=4",
-      "+test=backpressure +seed=3 +revision=4",
-      "+test=backpressure +seed=4 +revision=4",
-      "+test=workload +revision=4",
-      "+test=latency +revision=4",
-      "+test=core_reset +revision=4",
-      "+test=reg_reset +revision=4",
-      "+test=reset_length +revision=4"
+      "+test=smoke +revision=5",
+      "+test=review +revision=5",
+      "+test=limits +revision=5",
+      "+test=random +seed=1 +revision=5",
+      "+test=counter_freeze +seed=2 +revision=5",
+      "+test=backpressure +seed=3 +revision=5",
+      "+test=backpressure +seed=4 +revision=5",
+      "+test=workload +revision=5",
+      "+test=latency +revision=5",
+      "+test=core_reset +revision=5",
+      "+test=reg_reset +revision=5",
+      "+test=reset_length +revision=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -108,8 +108,9 @@ The revision register reads the revision of the layout, an 8-bit number that
 counts releases: every release takes the next number, whether it is a new base
 (every layer changed) or a metal-only change of a base (the same cells in the same
 places), so that software can tell every release apart. Release 2.1 reads 0x01,
-release 2.2 (a metal-only change of 2.1) 0x02, and release 3.0 (a new base, with the
-counter freeze in its logic and the same register map) 0x03. Each
+release 2.2 (a metal-only change of 2.1) 0x02, release 3.0 (a new base, with the
+counter freeze in its logic and the same register map) 0x03, release 3.1 0x04 and
+release 3.2 0x05 (new bases with the same register map). Each
 bit comes from a pair of tie cells, one of each value, and a metal-only change
 connects the bit to the other cell of its pair. The revision register is answered
 in the ``reg_clk`` domain like ID and status, so it can be read while the core is

@@ -115,8 +115,9 @@ Next state
 
 ``e`` is the offset before the instruction and ``e'`` is ``e`` plus the consumed
 count. A *push* stores the choice point (pc, offset, capture 0, capture 1) on the
-thread's stack, with the captures as they stand after this instruction. *Fail*
-is defined under Backtracking.
+thread's stack, with the captures that go with its offset: those from before this
+instruction for a push of ``e``, and those after it for E_REP's push of ``e'``.
+*Fail* is defined under Backtracking.
 
 ========= ======================================== ====================================
 op        hit                                      miss
@@ -549,8 +550,8 @@ From release 3.0 placement gives the register core and the counters at least two
 clusters each within 15 um of their registers' centre, and fails and reports
 otherwise: release 3.0 has two by each (55 clusters, 715 cells, 1.8% of the 40,624
 synthesized cells). Every release takes the next revision number, whether a new
-base or a metal-only change; release 3.0 reads 0x03, and ``make rehearsal`` sets
-0x04 on a copy of its final layout through the metal-only stage.
+base or a metal-only change; release 3.2 reads 0x05, and ``make rehearsal`` sets
+0x06 on a copy of its final layout through the metal-only stage.
 
 ============================== =============================================
 figure                         release 2.1 (placement and final reports)

@@ -955,6 +955,14 @@ module rxe_pipe #(
   assign nx_push_pc     = nx_push_target ? nx_pc_target : nx_pc_next;
   assign nx_push_offset = nx_push_after ? nx_end : nx_start;
 
+  // A choice point holds the captures that go with its offset: those before this instruction with e, those
+  // after it with E_REP's e'
+  logic [9:0] nx_push_capture0;
+  logic [9:0] nx_push_capture1;
+
+  assign nx_push_capture0 = nx_push_after ? nx_capture0_next : nx_capture0;
+  assign nx_push_capture1 = nx_push_after ? nx_capture1_next : nx_capture1;
+
   rxe_backtrack_stack u_stack (
     .clk           (clk),
     .scan_en       (scan_en),
@@ -963,8 +971,8 @@ module rxe_pipe #(
     .addr          (nx_stack_addr),
     .push_pc       (nx_push_pc),
     .push_offset   (nx_push_offset),
-    .push_capture0 (nx_capture0_next),
-    .push_capture1 (nx_capture1_next),
+    .push_capture0 (nx_push_capture0),
+    .push_capture1 (nx_push_capture1),
     .pop_pc        (pop_pc),
     .pop_offset    (pop_offset),
     .pop_capture0  (pop_capture0),

@@ -37,7 +37,7 @@ module rxe_reg_port #(
   // changes every layer or metal only. Each bit comes from a wrapper of two tie cells,
   // so that a metal-only change can set it.
   localparam int REVISION_BITS = 8;
-  localparam logic [REVISION_BITS-1:0] REVISION = 8'h04;
+  localparam logic [REVISION_BITS-1:0] REVISION = 8'h05;
 
   logic [REVISION_BITS-1:0] revision;
 

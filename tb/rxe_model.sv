@@ -157,15 +157,16 @@ package rxe_model_pkg;
              op == OP_ORS || op == OP_OR || op == OP_ORR || op == OP_ORX;
     endfunction
 
-    // Push a choice point; 0 when the stack is full
-    local function bit push(int target_pc, int target_offset);
+    // Push a choice point with the captures that go with its offset; 0 when the stack is full
+    local function bit push(int target_pc, int target_offset, int target_capture0,
+                            int target_capture1);
       if (stack_pc.size() >= depth) begin
         return 0;
       end
       stack_pc.push_back(target_pc);
       stack_offset.push_back(target_offset);
-      stack_capture0.push_back(capture0);
-      stack_capture1.push_back(capture1);
+      stack_capture0.push_back(target_capture0);
+      stack_capture1.push_back(target_capture1);
       return 1;
     endfunction
 
@@ -186,6 +187,8 @@ package rxe_model_pkg;
       bit fail;
       bit retire;
       bit pushed;
+      int before_capture0;
+      int before_capture1;
 
       window = desc_window(desc);
       pipe = window / 16;
@@ -266,6 +269,8 @@ package rxe_model_pkg;
         to_offset = from_offset + consumed;
 
         // Captures
+        before_capture0 = capture0;
+        before_capture1 = capture1;
         if (hit) begin
           if (word[53]) begin
             capture0 = from_offset;
@@ -288,7 +293,7 @@ package rxe_model_pkg;
           end
           OP_STAR: begin
             if (hit) begin
-              pushed = push((pc + 1) & 511, from_offset);
+              pushed = push((pc + 1) & 511, from_offset, before_capture0, before_capture1);
               if (consumed == 0) begin
                 pc = (pc + 1) & 511;
               end
@@ -300,7 +305,7 @@ package rxe_model_pkg;
           end
           OP_OPT: begin
             if (hit) begin
-              pushed = push((pc + 1) & 511, from_offset);
+              pushed = push((pc + 1) & 511, from_offset, before_capture0, before_capture1);
               offset = to_offset;
             end else begin
               offset = from_offset;
@@ -309,7 +314,7 @@ package rxe_model_pkg;
           end
           OP_STARX, OP_OPTX, OP_ORX: begin
             if (hit) begin
-              pushed = push(target, from_offset);
+              pushed = push(target, from_offset, before_capture0, before_capture1);
               pc = (pc + 1) & 511;
               offset = to_offset;
             end else begin
@@ -323,7 +328,7 @@ package rxe_model_pkg;
           end
           OP_OR, OP_ORR: begin
             if (hit) begin
-              pushed = push((pc + 1) & 511, from_offset);
+              pushed = push((pc + 1) & 511, from_offset, before_capture0, before_capture1);
               pc = target;
               offset = to_offset;
             end else begin
@@ -334,7 +339,7 @@ package rxe_model_pkg;
           OP_E_REP: begin
             if (hit) begin
               if (word[54]) begin
-                pushed = push((pc + 1) & 511, to_offset);
+                pushed = push((pc + 1) & 511, to_offset, capture0, capture1);
               end
               pc = target;
               offset = to_offset;

@@ -240,11 +240,31 @@ package rxe_cases_pkg;
       code(match("bc", 19, F_K0 | F_K1));
       expect_match(19, 2, 5, 3, 5);
 
+      // A choice point keeps the captures of its own offset: b* ends at 3 on the path that matches
       add("smoke", "captures restored from the stack", "abbbc", 0, 5);
       code(ins(OP_CMP, "a", 0, F_K0));
       code(ins(OP_STAR, "b", 0, F_K1));
       code(match("bc", 20));
-      expect_match(20, 0, 5, 0, 4);
+      expect_match(20, 0, 5, 0, 3);
+
+      add("smoke", "captures of an undone iteration x(a*)ab", "xaab", 0, 4);
+      code(ins(OP_CMP, "x"));
+      code(ins(OP_STAR, "a", 0, F_K1));
+      code(match("ab", 33));
+      expect_match(33, 0, 4, UNSET, 2);
+
+      add("smoke", "captures of a failed alternative (ab|a)bc", "abc", 0, 3);
+      code(ins(OP_ORS, ""));
+      code(ins(OP_OR, "ab", 2, F_K1));
+      code(ins(OP_E_OR, "a", 1));
+      code(match("bc", 34));
+      expect_match(34, 0, 3);
+
+      add("smoke", "captures of the loop exit (ab)+c", "ababc", 0, 5);
+      code(ins(OP_PLUSX, "a"));
+      code(ins(OP_E_REP, "b", -1, F_P | F_K1));
+      code(match("c", 35));
+      expect_match(35, 0, 5, UNSET, 4);
 
       // MATCH operand
       add("smoke", "MATCH with four characters and largest pid", "abwxyzq", 0, 7);
