@@ -345,6 +345,15 @@ while {[macro_lead clk ff] < $cts(macro_lead_aim)} {
   insert_buffer -buffer_cell $cts(register_delay_buffer) -load_pins $tree_root_pins \
     -buffer_name clock_delay_$delay_stages -net_name clock_delay_$delay_stages
   incr delay_stages
+  # The stages stand at the clock port, so that the port's own wire stays short and the long wire to the tree
+  # comes after them, inside the block. The timing views carry the port's wire; a level above that reads the
+  # block's parasitics under its instance leaves it out.
+  foreach inst [$block getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+      $inst setLocation [$port_box xMin] [to_dbu [expr {$core_top - 2.0}]]
+      $inst setPlacementStatus PLACED
+    }
+  }
   estimate_parasitics -placement
 }
 detailed_placement
