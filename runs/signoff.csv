@@ -3,20 +3,20 @@ rxe,bench_cycles,89596
 rxe,bench_issue_rate,1.834
 rxe,bench_issues_per_job,179
 rxe,bench_reissue_cycles,7
-rxe,cell_area_um2,8321.46
+rxe,cell_area_um2,8392.34
 rxe,core_area_um2,33907.2
 rxe,die_area_um2,35911.1
 rxe,excepted_endpoints,340
 rxe,exceptions,19
-rxe,hold_slack_ns,0.021731
+rxe,hold_slack_ns,0.021469
 rxe,max_delays_ns,11.111
 rxe,period_ns,1.111
-rxe,power_mw,44.4076
-rxe,power_outside_macros_mw,9.37201
-rxe,setup_slack_ns,0.033319
-rxe,synth_cells,40682
-rxe,timed_endpoints,61747
-rxe,wire_length_um,558247
+rxe,power_mw,44.7129
+rxe,power_outside_macros_mw,9.66916
+rxe,setup_slack_ns,0.091015
+rxe,synth_cells,40800
+rxe,timed_endpoints,61756
+rxe,wire_length_um,573079
 rxe_2_2,bench_cycles,89596
 rxe_2_2,bench_issue_rate,1.834
 rxe_2_2,bench_issues_per_job,179
