@@ -298,7 +298,7 @@ hold-report-final: $(FINAL)/rxe.odb
 # check then passes only while exactly those bounds fail.
 HOLD_CELLS_MAX := 3276
 CLOCK_BOUNDS := skew=20.2 insertion=347.3 port_skew=10.7
-CLOCK_MISSES := skew_ss skew_ff
+CLOCK_MISSES :=
 .PHONY: clock-bounds-final
 clock-bounds-final: $(FINAL)/rxe.odb
 	mkdir -p $(OWN)/clock-bounds
@@ -308,6 +308,7 @@ clock-bounds-final: $(FINAL)/rxe.odb
 	    grep -q "^PASS: every macro leads" $(OWN)/clock-bounds/clocks.rpt || { echo "clock report gave no verdict" >&2; exit 1; }; \
 	    failed=$$(sed -n 's/^FAIL: \([a-z_]*\) is .*/\1/p' $(OWN)/clock-bounds/clocks.rpt | sort | tr '\n' ' '); \
 	    listed=$$(echo $(CLOCK_MISSES) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	    failed=$$(echo $$failed); listed=$$(echo $$listed); \
 	    if [ "$$failed" != "$$listed" ]; then echo "clock bounds failing: $$failed; listed misses: $$listed" >&2; exit 1; fi; \
 	    if [ -n "$$failed" ] && [ $$status -ne 1 ]; then echo "clock report ended with $$status" >&2; exit 1; fi; \
 	    if [ -z "$$failed" ] && [ $$status -ne 0 ]; then echo "clock report ended with $$status" >&2; exit 1; fi; \
