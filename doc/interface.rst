@@ -52,8 +52,8 @@ on that window accepted before the row has retired. Rows accepted after a job ar
 never seen by it.
 
 Jobs. A job starts on a free thread of its pipe once every row of its window
-accepted before it, or in the same cycle, has been written. Descriptors start in
-the order accepted.
+accepted before it, or in the same cycle, has been written. Descriptors of one pipe
+start in the order accepted. A job does not wait for jobs of the other pipe.
 
 Reports. Each accepted job gives exactly one report. When both pipes retire in the
 same cycle the queue takes one and the other thread waits; the queue alternates
@@ -82,7 +82,8 @@ Registers
 address           access side    contents
 ================= ====== ======= ===================================================
 0x0000            R      reg     ID, 0x52584531
-0x0004            R      reg     bit 0: core in reset; bits 12:8: ``THREADS``
+0x0004            R      reg     bit 0: core in reset; bits 12:8: ``THREADS``; other
+                                  bits read 0
 0x0008            RW     core    scratch, reset 0
 0x0010            R      reg     bits 7:0: revision of the layout (below); bits 31:8 read 0
 0x000C            RW     core    counter control (below): bit 0 = 1 clears every counter;
@@ -99,7 +100,8 @@ address           access side    contents
 A write of a high half writes ``{reg_wdata, staged low half}`` to word ``n``
 (0 to 511). One staging register serves every word and both pipes, and the low
 half's own ``n`` is not used. Writes to 0x2000 + 8n and 0x3000 + 8n also stage the
-low half. Bytecode reads return 0. Any other address reads 0 and ignores writes.
+low half. Bytecode reads return 0. Writes to the counters are acknowledged and change
+nothing. Any other address reads 0 and ignores writes.
 
 Revision
 ~~~~~~~~
@@ -148,12 +150,15 @@ whether the freeze held.
 
 Edges are rising edges of ``clk``. Let W be the edge at which the core takes the
 write, the edge at which it copies the request from the holding flops. With an idle
-core that is not holding off after a core reset, that is the third edge after the
+core (no earlier register access still in progress there; stream traffic does not
+matter) that is not holding off after a core reset, that is the third edge after the
 ``reg_clk`` edge at which the port raises its request level, which is the ``reg_clk``
 edge after the first one that sees ``reg_req`` high (a synchronizer can make it one
 edge later where the edges nearly meet; a simulation without that effect sees the
 third edge). The core raises its done level at W + 4 and ``reg_ack`` rises at the
-third ``reg_clk`` edge after that, on the same terms.
+third ``reg_clk`` edge after that, on the same terms. These counts hold at the
+grades' core periods. With a slower ``clk`` an access can start a ``reg_clk`` edge or
+more later, while the core finishes the one before.
 
 Each counter takes an event at an edge C: a report at the edge at which ``mr_valid``
 and ``mr_ready`` are both 1, a row or a job at the edge after the one at which its
@@ -226,6 +231,8 @@ rising edge of their clock after the pin falls, at the latest, and the logic beh
 them enters reset one edge later. Transfers at the edges before that are accepted
 and then dropped with the rest of the core's work. After the pin rises, the logic
 leaves reset at the third edge at the latest and the port flops one edge later.
+``pl_ready`` and ``jd_ready`` rise at the fifth edge after the pin rises, or the
+sixth where the synchronizer takes an extra edge.
 
 A reset pin may be low for any number of rising edges of its clock, one or more,
 in functional mode as in ``test_mode``. A pulse that is low across one, two or
@@ -249,7 +256,8 @@ with its own data.
 
 A core reset alone drops every queued row, queued job, running thread and waiting
 report, without reports, and clears the counters and the scratch register. Program
-words are kept. A register port reset alone clears the register port's handshake
+words, the staged low half of a bytecode word and the payload rows already written
+are kept. A register port reset alone clears the register port's handshake
 and leaves the core running.
 
 In ``test_mode`` both synchronizers are bypassed, so the resets follow their pins.

@@ -61,7 +61,8 @@ bits     field      meaning
 53       ``K0``     on success, capture 0 takes the offset before the instruction
 52       ``K1``     on success, capture 1 takes the offset after the instruction
 51:42    ``tgt``    signed relative branch target, in words from this instruction
-51:38    ``pid``    MATCH only: pattern ID, 14 bits (overlaps ``tgt``)
+51:38    ``pid``    MATCH only: pattern ID, 14 bits (overlaps ``tgt``); bits 41:38 of
+                    any other instruction are ignored
 37:32    ``-``      reserved, written 0 and ignored
 31:0     ``chars``  ``c0`` in 7:0, ``c1`` in 15:8, ``c2`` in 23:16, ``c3`` in 31:24
 ======== ========== ===================================================================
@@ -142,7 +143,7 @@ Two rules keep repetition finite. STAR whose operand consumes nothing acts as
 OPT, and a STAR hit that would push while the thread's stack is full retires the
 job with status overflow, as does any other push into a full stack. On a hit,
 ``K0`` sets capture 0 to ``e`` and ``K1`` sets capture 1 to ``e'``. A branch
-target is taken modulo 512.
+target and pc + 1 are taken modulo 512, so word 511 is followed by word 0.
 
 A long ``(...)*`` is STARX, the body, then E_REP with P=0 branching back to the
 STARX. A long ``(...)+`` is PLUSX, the body, then E_REP with P=1 branching back to
@@ -351,9 +352,9 @@ accepted in the same cycle count the row first: the job waits for that row, and
 the row does not wait for that job.
 
 A job therefore sees exactly the rows accepted ahead of it (and with it), and never
-a later packet's rows. Rows and jobs are each kept in order of acceptance, and each
-waits only for items accepted before it, so they never wait for each other in a
-cycle. The budget and the stack depth bound each job, so every row is written in
+a later packet's rows. Rows and jobs of each pipe are each kept in order of
+acceptance, and each waits only for items accepted before it, so they never wait
+for each other in a cycle. The budget and the stack depth bound each job, so every row is written in
 the end.
 
 Clocks, resets and modes
@@ -736,7 +737,8 @@ ready. A scan that finds no match issues at least 128 times over 512 bytes.
 
 The sustained workload models the prefilter's output. Every job gets a freshly
 loaded window, at least three jobs in four find no match after scanning the whole
-window with backtracking, and the rest match at random places. Reports drain at
+window with backtracking, and the rest match at random places. Its jobs are spread
+evenly over the two pipes. Reports drain at
 full rate and the input ports are never idle. Its run prints ``FIGURE issue_rate``
 (instructions per cycle of the engine after warm-up) and ``FIGURE
 issues_per_job``. The latency run loads all its windows first, runs fewer than
