@@ -60,22 +60,19 @@ Power
 -----
 
 VDD and VSS enter on M9 straps across the whole block, 17 pin shapes each. The
-static drop of the sustained workload is 0.56% at TT (release 3.1; 0.64% in 3.0) with
-ideal supplies on those pins, against a limit of 3% per rail. The limit covers the
-block alone: a level above that adds its own drop must share the 3% out between
-the levels, since the drops add. The workload draws 47.15 mW at TT with ``clk`` at
-900 MHz in release 3.0 (61.07 mW in release 2.2), and 44.41 mW in release 3.1,
-whose payload reads by bank take 2.81 mW off the macros' model (13.62 mW). The SRAMs take 37.85 mW of it in
-two parts: 21.42 mW of stated power, the specification's 1.69 mW for each 256x64
-and 2.82 mW for each 256x128 (1.5 and 2.5 mW at 800 MHz, scaled with the clock),
-added to every macro whatever its activity, and 16.43 mW from the macros' own
-model, which charges 1.345 pJ on every clock edge that reaches a macro and 0.129 mW
-of leakage (25.79 mW in release 2.2, when every macro was clocked every cycle).
-Release 2.2's notes gave the SRAMs 47.2 mW "at their stated" figures; those were
-21.42 mW, and the rest was the model. The logic takes 9.30 mW (13.86 in release
-2.2). From release 3.0 each SRAM's clock passes a gate opened by its access, so a
-level above that models production memories should expect the model's part to
-shrink further, and the stated part to follow its own activity figures.
+static drop of the sustained workload is 0.60% at TT (release 3.2) with ideal
+supplies on those pins, against a limit of 3% per rail. The limit covers the block
+alone: a level above that adds its own drop must share the 3% out between the
+levels, since the drops add. The workload draws 44.71 mW at TT with ``clk`` at 900
+MHz in release 3.2. The SRAMs take 35.04 mW of it in two parts: 21.42 mW of stated
+power, the specification's 1.69 mW for each 256x64 and 2.82 mW for each 256x128
+(1.5 and 2.5 mW at 800 MHz, scaled with the clock), added to every macro whatever
+its activity, and 13.62 mW from the macros' own model, which charges 1.345 pJ on
+every clock edge that reaches a macro and 0.129 mW of leakage. The logic takes
+9.67 mW. Each SRAM's clock passes a gate opened by its access, and a compare opens
+only the payload bank or banks that hold its bytes, so a level above that models
+production memories should expect the model's part to shrink further, and the
+stated part to follow its own activity figures.
 
 Clocks
 ------
@@ -87,31 +84,30 @@ the level above balances its clock to that arrival at each corner. The sign-off
 run measures it with the budgets' BUFx4_ASAP7_75t_R driving the clock port. The
 boundary check measures it with no driver, as the timing views see the port, but
 with the block's parasitics read under the instance, which leave out the clock
-port's own wire; the views hold that wire, about 3.3 ps more on ``clk``.
+port's own wire; the views hold that wire. The register tree's delay stages stand
+at the ``clk`` port, so that wire is 4.3 um long.
 
 ==================================== ========= ========= =========
 figure                               SS        TT        FF
 ==================================== ========= ========= =========
-``clk`` mean arrival, port driven    355.7 ps  265.3 ps  215.3 ps
+``clk`` mean arrival, port driven    351.4 ps  266.8 ps  219.0 ps
 by BUFx4_ASAP7_75t_R
-``clk`` mean arrival, no driver      330.4 ps  --        202.9 ps
-``reg_clk`` mean arrival, port       67.3 ps   49.6 ps   39.9 ps
+``clk`` mean arrival, no driver      337.5 ps  --        211.8 ps
+``reg_clk`` mean arrival, port       65.1 ps   48.5 ps   39.6 ps
 driven by BUFx4_ASAP7_75t_R
-``reg_clk`` mean arrival, no driver  55.1 ps   --        34.0 ps
-``clk`` port registers, widest       7.6 ps    10.0 ps   10.8 ps
+``reg_clk`` mean arrival, no driver  52.9 ps   --        33.8 ps
+``clk`` port registers, widest       7.4 ps    6.3 ps    5.5 ps
 spread from that mean
-``reg_clk`` port registers, widest   0.8 ps    0.6 ps    0.6 ps
+``reg_clk`` port registers, widest   1.3 ps    1.1 ps    1.1 ps
 spread from that mean
 ==================================== ========= ========= =========
 
-The SRAM clock pins lead the register tree inside the block, by at least 90.5 ps at
-FF (167.2 ps at SS), for the macros' input hold; from release 3.0 each passes its own
-clock gate. The core clock's insertion grew by about 60 ps in release 3.0, since
-the register tree waited behind seven delay buffers for that lead; release 3.1
-builds the macros' branch for speed and takes about 52 ps of it back at SS (five
-delay buffers), so the level above balances its clock to a mean arrival of 355.7
-ps at SS, 265.3 ps at TT and 215.3 ps at FF with the budgets' driver (release 3.0:
-406.3, 301.7 and 243.7 ps). The level above sees only the block's clock ports.
+The SRAM clock pins lead the register tree inside the block, by at least 100.0 ps
+at FF (176.2 ps at SS), for the macros' input hold, and each passes its own clock
+gate. The macros' branch is built for speed and the register tree waits behind
+three delay buffers, so the level above balances its clock to a mean arrival of
+351.4 ps at SS, 266.8 ps at TT and 219.0 ps at FF with the budgets' driver. The
+level above sees only the block's clock ports.
 
 Port margins
 ------------
@@ -125,23 +121,21 @@ left out.
 =============== ============== ============== =============== ===============
 interface       input setup    input hold     output setup    output hold
 =============== ============== ============== =============== ===============
-``pl_``         +128.4 ps      +28.7 ps       +163.3 ps       +127.3 ps
-``jd_``         +143.7 ps      +31.1 ps       +154.3 ps       +119.5 ps
-``mr_``         +36.5 ps       +30.7 ps       +170.8 ps       +50.2 ps
-``reg_``        +1,769.3 ps    +31.4 ps       +3,893.6 ps     +47.9 ps
+``pl_``         +207.9 ps      +36.3 ps       +231.0 ps       +91.6 ps
+``jd_``         +128.2 ps      +38.0 ps       +265.7 ps       +65.4 ps
+``mr_``         +88.7 ps       +39.0 ps       +152.0 ps       +44.9 ps
+``reg_``        +2,405.1 ps    +29.3 ps       +3,872.3 ps     +53.2 ps
 =============== ============== ============== =============== ===============
 
-In release 3.1 the ``mr_`` input keeps +36.5 ps (release 3.0: +77.9): the budgets
-count from the register that the constraints take at the mean arrival, which run A
-of the clock tree record put 30.6 ps after the routed mean, while the worst path's
-capture register (``u_reports.count``) arrived 20.7 ps before it; the skew of the
-core clock costs the inputs that much.
+The budgets count from the register that the constraints take at the mean
+arrival, so the skew of the core clock at the port registers (the table above)
+comes off the inputs' and outputs' margins.
 
 Hold inside the block keeps 20 ps beyond the clock uncertainty at SS and FF, for
 the few picoseconds that flat timing at the level above reads worse than the block
 alone. Output hold was also repaired against a single gate input of 0.5 fF, so a
 capture flop right at an output pin still meets hold: the boundary check reads at
-least +32.1 ps at FF there (``reg_rdata``). The register port's input setup is lower
+least +32.6 ps at FF there (``reg_rdata``). The register port's input setup is lower
 than in release 2.0 (+3,381.2 ps) because hold repair delays the read-data decode
 for every value that the revision can take in metal.
 
@@ -158,8 +152,15 @@ spare cells in 55 clusters (55 spare flops on the chains), two of them beside th
 register core. Its clock gates (117, of which 10 in front of the SRAMs) open on a
 write or an access, and ``scan_en`` opens all of them. The payload and descriptor
 ports' valid and ready now also enable the accept registers' gates, within the
-same port budgets (the input setup margins above are lower than 2.2's by that).
-Test patterns are made for release 3.0's netlist.
+same port budgets.
+
+Release 3.2 is a new base with the same ports, outline, pin order and register
+map, revision 0x05, and 689 spare cells in 53 clusters (53 spare flops on the
+chains). A match report's captures are those of the path that matched: a choice
+point holds the captures that go with its offset (the specification, Next state),
+so a capture set in an undone STAR iteration or a failed alternative no longer
+shows in the report, as it could up to release 3.1. Software tells the releases
+apart by the revision register. Test patterns are made for release 3.2's netlist.
 
 Release 2.2 was a revision of release 2.1: the counter freeze (bit 1 of 0x000C) and revision
 0x02, with 21 spare cells connected and wiring changed on M2 to M7 only. The

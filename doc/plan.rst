@@ -622,9 +622,12 @@ for the macro's 25 fF clock pin (36 to 38 ps from CLK to GCLK at SS, against 80 
 113 ps for the ICGx2 that synthesis gives), and stands at the macro's clock pin. A
 buffer at the clock port drives one buffer for each pipe, at the centre of that
 pipe's five gates, and each of those drives its gates alone: two levels, where the
-tree builder had made five for ten pins. The register tree then waits behind five
-BUFx12 delay stages instead of seven until the macros lead it by 88 ps at FF, the
-aim above the 75 ps that the macros' input hold needs.
+tree builder had made five for ten pins. The register tree then waits behind
+BUFx12 delay stages (three in release 3.2) until the macros lead it by 88 ps at FF,
+the aim above the 75 ps that the macros' input hold needs. The stages stand at the
+clock port, so the port's own wire, which the timing views carry and a flat timing
+of the level above with the block's parasitics under its instance leaves out, stays
+a few micrometres long.
 
 Each register-tree gate stands at the centre of the flops it clocks, and the tree
 builder, estimating wires with the same extraction rules as the routed layout,

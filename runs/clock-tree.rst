@@ -300,3 +300,40 @@ settings, leaves both to the builder and builds release 3.1 unchanged, final DEF
 and netlist checksums equal) rebuild d50m60 at 50 and 60. What would let both
 goals stand: fewer registers on the ungated tree (release 3.1 clocks 2,518 of its
 registers in every cycle), or a power goal outside the macros of 10.0 mW.
+
+Release 3.2's tree
+------------------
+
+Release 3.2 is a new base whose RTL differs from 3.1's in the stack's push data
+(40,800 synthesized cells against 40,682) and the revision; the tree settings are 3.1's. The tree
+builder's own report at the tree stage of each (3.1 rebuilt from 7bf273b on the
+same machine, 3.2 on the working build of 188bf3c):
+
+=================================== ================== ==================
+figure                              release 3.1        release 3.2
+=================================== ================== ==================
+clock buffers of the register tree  762                1,279
+leaves                              622                897
+levels, path depth                  7, 6 to 7          8, 7 to 8
+tree wire                           37,921 um          44,058 um
+buffers by size (x4 / x8 / x12 /    88 / 98 / 236 /    298 / 563 / 126 /
+x16f / x24)                         270 / 75           203 / 95
+register-tree delay stages          5                  3
+=================================== ================== ==================
+
+With the same settings, on a placement of the new netlist, the builder made many more,
+smaller leaves (fanouts mostly of 8 to 17, against 17 to 30): the clock tree's
+power rose from 2.95 to 3.24 mW and the power outside the macros from 9.372 to
+9.669 mW, over the 9.4 mW goal, while the clock skew fell from 29.7 to 18.9 ps at
+sign-off (own report 17.2 at SS, 15.3 at FF), under the 20.2 ps goal. This is the
+same trade as the attempts above, reached without a setting changed, so the goal
+outside the macros stands open for release 3.2 in signoff/pending and the skew goal
+is met. No setting was tried on this base to move it back.
+
+The first build of the new base also put the register tree's first delay stage at
+the core's middle, 74.9 um of wire from the clock port, which the timing views
+carry and a flat timing with the block's parasitics under its instance leaves out:
+the boundary check read view against flat 11.5 ps apart at SS, over its 8 ps. The
+delay stages now stand at the port (4.3 um of port wire), and the two agree within
+3.5 ps at SS and FF; the macros' lead at FF rose from 96.4 to 100.0 ps, and setup
+at SS at sign-off from +54.7 to +91.0 ps.
