@@ -82,6 +82,8 @@ unit before and after, each fix with its saving and timing cost, gate enable dut
 model's share and each attempt; from release 3.1 also the payload reads by bank),
 release-3.0.rst (its release build), clock-tree.rst (release 3.1: release 3.0's clock
 tree by register group, each attempt at the skew and insertion, the clock balance on the
-routed database) and release-3.1.rst (its release build). The run on c9cd195 failed only the die area goal and the record
+routed database; from release 3.2 also that base's tree against 3.1's), release-3.1.rst
+(its release build) and release-3.2.rst (its release build, and the bench before and
+after the captures' change). The run on c9cd195 failed only the die area goal and the record
 of figures (second-pass.rst).
 signoff.csv is written by the sign-off command's ``--record`` option, not by hand.
