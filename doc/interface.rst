@@ -255,9 +255,9 @@ that edge all the same, and the first ``reg_ack`` after it answers the new reque
 with its own data.
 
 A core reset alone drops every queued row, queued job, running thread and waiting
-report, without reports, and clears the counters and the scratch register. Program
-words, the staged low half of a bytecode word and the payload rows already written
-are kept. A register port reset alone clears the register port's handshake
+report, without reports, and clears the counters, the freeze bit and the scratch
+register. Program words, the staged low half of a bytecode word and the payload rows
+already written are kept. A register port reset alone clears the register port's handshake
 and leaves the core running.
 
 In ``test_mode`` both synchronizers are bypassed, so the resets follow their pins.

@@ -394,10 +394,11 @@ abandons: ``reg_ack`` rises on the core's done level only while the request flop
 still holds ``reg_req``, so an abandoned access finishes without an acknowledge
 and cannot answer the host's next request.
 
-A core reset alone drops every row, job and report in the core, without reports,
-and clears the counters; program words survive. The register port meanwhile keeps
-``reg_ack`` low for core-side addresses and forwards nothing, while the ID, status
-and revision registers, which live in the ``reg_clk`` domain, stay readable. A register
+A core reset alone drops the queued rows and jobs, running threads and waiting
+reports, without reports. The interface specification, Resets, lists what it clears
+and keeps. The register port meanwhile keeps ``reg_ack`` low for core-side addresses
+and forwards nothing, while the ID, status and revision registers, which live in the
+``reg_clk`` domain, stay readable. A register
 port reset alone leaves the core running. A request that the core has already
 taken completes there with the address and data it took, and the register port
 forwards nothing new until the core has finished it.
